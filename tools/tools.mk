@@ -31,14 +31,14 @@ tools-versions:
 # level is synthesized again only when one of them changes.
 build/%/synth.sum: tools-force
 	@mkdir -p $(@D)
-	@{ $(SYNTH_TOOL) --version | head -1; echo "$* $(SYNTH_BLACKBOX_$*) $(THREADS)"; \
+	@{ $(SYNTH_TOOL) --version | head -1; echo "$* $(SYNTH_BLACKBOX_$*) $(SYNTH_THREADS)"; \
 	   cat $(KIT_SUM); sha256sum $(SYNTH_FILES) tools/synth.tcl constraints/$*_func.sdc; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 build/%/synth.v: build/%/synth.sum $(KIT_SUM)
 	@echo "synthesis: $*"
 	@rm -rf build/$*/stages
-	@$(SYNTH_TOOL) tools/synth.tcl $* build/$* $(KIT_DIR) constraints/$*_func.sdc $(THREADS) \
+	@$(SYNTH_TOOL) tools/synth.tcl $* build/$* $(KIT_DIR) constraints/$*_func.sdc $(SYNTH_THREADS) \
 	  $(SYNTH_FILES) $(addprefix -blackbox=,$(SYNTH_BLACKBOX_$*)) > build/$*/synth.log 2>&1 \
 	  || { tail -30 build/$*/synth.log; false; }
 	@grep -E '^Note: \[FLOW-04[0-2]\]' build/$*/synth.log || true
