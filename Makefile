@@ -5,6 +5,11 @@
 
 SHELL   := /bin/bash
 THREADS ?= 4
+
+# Synthesis and layout results depend on their thread counts, so both are
+# pinned whatever the caller asks for.
+SYNTH_THREADS := 8
+override NUM_CORES := 8
 LEVELS  := tmu_slice tmu_top
 
 export FLOW_HOME ?= /opt/orfs/flow

@@ -38,7 +38,11 @@ set_case_analysis 0 [get_ports test_mode]
 # Drive and load
 # ----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The slice's timing views are written without the driving cell, which the
+# model would count into every arc; the layout sets ::timing_view for them.
+if {![info exists ::timing_view]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # ----------------------------------------------------------------------------

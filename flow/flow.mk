@@ -20,7 +20,7 @@ tmu_slice_SDC     ?= constraints/tmu_slice.sdc
 tmu_top_NETLIST   ?= build/tmu_top/synth.v
 tmu_top_SDC       ?= constraints/tmu_top.sdc
 
-FLOW_COMMON := $(FLOW_DIR)/lib/common.tcl $(FLOW_DIR)/lib/timing.tcl
+FLOW_COMMON := $(FLOW_DIR)/lib/common.tcl $(FLOW_DIR)/lib/timing.tcl $(FLOW_DIR)/lib/clocks.tcl
 
 # ----------------------------------------------------------------------------
 # Stage rules
@@ -55,10 +55,18 @@ $(call stage_rules,build/$(1),2_scan,scan,$(1),,build/$(1)/1_floorplan.odb)
 $(call stage_rules,build/$(1),3_stitch,stitch,$(1),,build/$(1)/2_scan.odb)
 $(call stage_rules,build/$(1),4_place,place,$(1),$(FLOW_DIR)/$(1)/clock.tcl,build/$(1)/3_stitch.odb)
 $(call stage_rules,build/$(1),5_eco,eco,$(1),$(FLOW_DIR)/$(1)/eco.tcl,build/$(1)/4_place.odb)
+$(call stage_rules,build/$(1),6_cts,cts,$(1),$(FLOW_DIR)/$(1)/clock.tcl,build/$(1)/5_eco.odb)
+$(call stage_rules,build/$(1),7_route,route,$(1),$(FLOW_DIR)/$(1)/clock.tcl,build/$(1)/6_cts.odb)
+$(call stage_rules,build/$(1),8_eco,route_eco,$(1),$(FLOW_DIR)/$(1)/clock.tcl $(FLOW_DIR)/$(1)/route_eco.tcl,build/$(1)/7_route.odb)
+$(call stage_rules,build/$(1),final,final,$(1),,build/$(1)/8_eco.odb)
+build/$(1)/final.spef: build/$(1)/final.odb ;
 
 $(1)-floorplan: build/$(1)/1_floorplan.odb
 $(1)-place: build/$(1)/4_place.odb
 $(1)-eco: build/$(1)/5_eco.odb
+$(1)-cts: build/$(1)/6_cts.odb
+$(1)-route: build/$(1)/7_route.odb
+$(1)-final: build/$(1)/final.odb
 
 $(1)-images: build/$(1)/4_place.odb
 	@QT_QPA_PLATFORM=offscreen $(MAKE) --no-print-directory -f $(FLOW_DIR)/stage.mk \
@@ -67,20 +75,48 @@ $(1)-images: build/$(1)/4_place.odb
 	@mkdir -p $(IMAGE_DIR)
 	@convert build/$(1)/$(1)_placed.png -resize $(IMAGE_WIDTH)x -colors 32 $(IMAGE_DIR)/$(1)_placed.png
 
-.PHONY: $(1)-floorplan $(1)-place $(1)-eco $(1)-images
+.PHONY: $(1)-floorplan $(1)-place $(1)-eco $(1)-cts $(1)-route $(1)-final $(1)-images
 endef
 
-# The top places each slice from its abstract and timing view
-SLICE_VIEWS := build/tmu_slice/tmu_slice.lef build/tmu_slice/tmu_slice.lib
+# The top places each slice from the routed slice's abstract and its timing
+# view of each corner, each corner written in a session of its own.
+VIEW_CORNERS := slow typical fast
+SLICE_VIEWS  := build/tmu_slice/tmu_slice.lef $(foreach corner,$(VIEW_CORNERS),build/tmu_slice/tmu_slice_$(corner).lib)
 
 $(eval $(call level_rules,tmu_slice,))
 $(eval $(call level_rules,tmu_top,$(SLICE_VIEWS)))
 
-$(eval $(call sum_rule,build/tmu_slice,5_abstract,abstract,tmu_slice,))
+$(eval $(call sum_rule,build/tmu_slice,views,abstract,tmu_slice,constraints/tmu_slice_func.sdc))
 
-$(SLICE_VIEWS) &: build/tmu_slice/5_abstract.sum build/tmu_slice/4_place.odb
-	@$(MAKE) --no-print-directory -f $(FLOW_DIR)/stage.mk LEVEL=tmu_slice STAGE=5_abstract \
-	  SCRIPT=abstract NETLIST=$(tmu_slice_NETLIST) SDC_FILE=$(tmu_slice_SDC)
+$(SLICE_VIEWS) &: build/tmu_slice/views.sum build/tmu_slice/final.odb
+	@for corner in $(VIEW_CORNERS); do \
+	  $(MAKE) --no-print-directory -f $(FLOW_DIR)/stage.mk LEVEL=tmu_slice STAGE=views_$$corner \
+	    SCRIPT=abstract NETLIST=$(tmu_slice_NETLIST) SDC_FILE=$(tmu_slice_SDC) \
+	    VIEW_CORNER=$$corner || exit 1; \
+	done
+
+slice-views: $(SLICE_VIEWS)
+
+.PHONY: slice-views
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+# The routed DEF with the kit's cell layouts; the top takes the slice's GDS
+# in too. Macros that the kit gives no layout stay as their abstracts.
+GDS_SCRIPT := $(FLOW_DIR)/lib/gds.py
+KLAYOUT    ?= klayout
+
+build/tmu_slice/final.gds: build/tmu_slice/final.def $(GDS_SCRIPT)
+build/tmu_top/final.gds: build/tmu_top/final.def $(GDS_SCRIPT) build/tmu_slice/final.gds build/tmu_slice/tmu_slice.lef
+
+build/%/final.gds:
+	@echo "$*: gds"
+	@$(KLAYOUT) -zz -r $(GDS_SCRIPT) -rd level=$* -rd platform=$(PLATFORM_DIR) \
+	  -rd def=build/$*/final.def -rd out=$@ > build/$*/logs/gds.log 2>&1 \
+	  || { tail -20 build/$*/logs/gds.log; false; }
+
+gds: build/tmu_slice/final.gds build/tmu_top/final.gds
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -95,5 +131,5 @@ check-floorplan-%: build/%/5_eco.odb
 
 place: tmu_slice-eco tmu_top-eco
 
-.PHONY: place check-floorplan flow-force
+.PHONY: place gds check-floorplan flow-force
 flow-force:

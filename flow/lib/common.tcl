@@ -12,13 +12,45 @@ set_thread_count $::env(NUM_CORES)
 # ----------------------------------------------------------------------------
 # Libraries
 # ----------------------------------------------------------------------------
-proc read_libraries {} {
+# One corner is read plainly; several are defined first and each gets its own
+# libraries. Macros with a typical view only serve every corner.
+proc read_libraries {{corners {slow}}} {
   foreach lef $::lef_files {
     read_lef $lef
   }
-  foreach lib $::lib_files {
-    read_liberty $lib
+  if {[llength $corners] == 1} {
+    foreach lib [corner_lib_files [lindex $corners 0]] {
+      read_liberty $lib
+    }
+    return
   }
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [corner_lib_files $corner] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+# Kit cells of each threshold voltage, SRAM views and the level's own extra
+# views (::extra_lib_files, by corner)
+proc corner_lib_files {corner} {
+  set process [dict get {slow SS typical TT fast FF} $corner]
+  set files {}
+  foreach vt $::env(VT_LIST) {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      # The platform's release of each group; a later one stands beside it
+      # for some groups and is left out.
+      lappend files [lindex [lsort [glob $::platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${process}_nldm_2*.lib*]] 0]
+    }
+  }
+  foreach master $::sram_masters {
+    lappend files $::platform/lib/NLDM/$master.lib
+  }
+  if {[info exists ::extra_lib_files] && [dict exists $::extra_lib_files $corner]} {
+    lappend files {*}[dict get $::extra_lib_files $corner]
+  }
+  return $files
 }
 
 # ----------------------------------------------------------------------------
@@ -28,8 +60,8 @@ proc stage_path {name ext} {
   return [file join $::build_dir "$name.$ext"]
 }
 
-proc load_stage {name} {
-  read_libraries
+proc load_stage {name {corners {slow}}} {
+  read_libraries $corners
   read_db [stage_path $name odb]
   read_sdc $::sdc_file
   source $::flow_dir/lib/timing.tcl
@@ -84,7 +116,7 @@ proc standard_cells {} {
   set cells {}
   foreach inst [[block] getInsts] {
     set master [$inst getMaster]
-    if {![$master isBlock] && ![$master isEndCap] && [$master getType] ne "CORE_WELLTAP"} {
+    if {![$master isBlock] && ![$master isEndCap] && [$master getType] ni {CORE_WELLTAP CORE_SPACER}} {
       lappend cells $inst
     }
   }
@@ -138,8 +170,10 @@ proc report_area {name} {
   write_report $name.area $lines
 }
 
-proc report_timing {name} {
-  estimate_parasitics -placement
+proc report_timing {name {parasitics placement}} {
+  if {$parasitics ne "extracted"} {
+    estimate_parasitics -$parasitics
+  }
   set lines [list \
     [format "%-20s %s" stage $name] \
     [format "%-20s %.1f" setup_wns_ps [picoseconds [sta::worst_slack_cmd max]]] \
@@ -147,6 +181,13 @@ proc report_timing {name} {
     [format "%-20s %.1f" hold_wns_ps [picoseconds [sta::worst_slack_cmd min]]] \
     [format "%-20s %d" setup_failing [sta::endpoint_violation_count max]] \
     [format "%-20s %d" hold_failing [sta::endpoint_violation_count min]]]
+  set scenes [lmap scene [sta::scenes] {$scene name}]
+  if {[llength $scenes] > 1} {
+    foreach scene $scenes {
+      lappend lines [format "%-20s %.1f" "setup_wns_${scene}_ps" [worst_slack -max -scene $scene]]
+      lappend lines [format "%-20s %.1f" "hold_wns_${scene}_ps" [worst_slack -min -scene $scene]]
+    }
+  }
   foreach clock [all_clocks] {
     set clock_name [get_name $clock]
     set paths [find_timing_paths -path_delay max -path_group $clock_name -group_path_count 1]
@@ -160,6 +201,45 @@ proc report_timing {name} {
   report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 1 \
     > [file join $::build_dir reports "$name.hold.rpt"]
   report_tns -digits 1 >> [file join $::build_dir reports "$name.setup.rpt"]
+}
+
+# Violations that detailed routing left, from its report, and the wire
+# length of the signal nets
+proc report_route {name} {
+  set path [file join $::build_dir reports "$name.drc.rpt"]
+  set violations 0
+  if {[file exists $path]} {
+    set stream [open $path r]
+    foreach line [split [read $stream] "\n"] {
+      if {[string match "violation type:*" [string trim $line]]} {
+        incr violations
+      }
+    }
+    close $stream
+  } else {
+    error "no routing report $path"
+  }
+  set length 0
+  foreach net [[block] getNets] {
+    if {[$net getSigType] eq "SIGNAL" || [$net getSigType] eq "CLOCK"} {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        incr length [$wire getLength]
+      }
+    }
+  }
+  write_report $name.route [list \
+    [format "%-20s %s" stage $name] \
+    [format "%-20s %d" drc_violations $violations] \
+    [format "%-20s %.0f" wire_length_um [microns $length]]]
+}
+
+# Extracted parasitics reach the timer through a SPEF file
+proc extract_for_timing {name} {
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  set path [stage_path $name spef]
+  write_spef $path
+  read_spef $path
 }
 
 proc picoseconds {seconds} {
@@ -307,3 +387,5 @@ proc report_split {name} {
     [format "%-24s %.1f" south_density_pct [expr {100.0 * [dict get $used south] / [dict get $free south]}]] \
     [format "%-24s %.1f" north_density_pct [expr {100.0 * [dict get $used north] / [dict get $free north]}]]]
 }
+
+source [file join [file dirname [info script]] clocks.tcl]

@@ -22,6 +22,7 @@ export CORE_MARGIN            = 1.08
 export PLACE_SITE             = asap7sc7p5t
 export MACRO_ROWS_HALO_X      = 2.0
 export MACRO_ROWS_HALO_Y      = 2.0
+export MACRO_STACK_GAP        = 0.48
 export HOLD_BUF_CELL          = BUFx2_ASAP7_75t_R
 export HOLD_BUFFERS_PER_INPUT = 3
 export HOLD_STRIP_FILL        = 50
@@ -48,3 +49,13 @@ export SCAN_MAX_LENGTH        = 1600
 export PLACE_DENSITY          = 0.68
 export MAX_WIRE_LENGTH        = 100
 export PORT_BUFFER_CELL       = BUFx12_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
+# Clock tree and routing
+# ----------------------------------------------------------------------------
+export SETUP_MARGIN           = 15
+export HOLD_MARGIN            = 10
+export MIN_CLOCK_ROUTING_LAYER = M4
+export ROUTE_LAYER_ADJUSTMENT = M2 0.5 M3 0.35 M4-M6 0.2
+export FILL_CELLS             = $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
+export DETAILED_ROUTE_ITERATIONS = 64

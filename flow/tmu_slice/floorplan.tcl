@@ -22,16 +22,23 @@ proc snap_down {value origin grid} {
 # Core area = (synthesized cell area + macro area) / utilization. The core
 # takes the plan's height to width ratio (194 x 124 um, CORE_ASPECT_RATIO)
 # unless a memory column is taller: half the data macros and half the tag
-# macros stack in one column, with two halos between the two kinds.
+# macros stack in one column, with two halos between the two kinds and a
+# small gap between data macros.
 set cell_area  [cell_area [standard_cells]]
 set macro_area [cell_area [macros]]
 set core_area  [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
 set aspect     $::env(CORE_ASPECT_RATIO)
 
 set column_height [expr {2 * $halo_y}]
+set data_per_column 0
 foreach inst [macros] {
   set column_height [expr {$column_height + [microns [[$inst getMaster] getHeight]] / 2.0}]
+  if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+    incr data_per_column
+  }
 }
+set data_per_column [expr {$data_per_column / 2}]
+set column_height [expr {$column_height + ($data_per_column - 1) * $::env(MACRO_STACK_GAP)}]
 set core_height [snap [expr {max(sqrt($core_area * $aspect), $column_height)}] $row_height]
 set core_width  [snap [expr {$core_area / $core_height}] $site_width]
 set margin      $::env(CORE_MARGIN)
@@ -86,13 +93,16 @@ dict for {side column} $columns {
   set orient [dict get $column orient]
 
   # Data macros from the south edge up
+  # A macro's first read pin sits on its bottom edge, and the router can't
+  # reach it without a spacing fault when another macro abuts there, so
+  # stacked macros stand a few tracks apart.
   set y $core_y0
   foreach name [dict get $column data] {
     set master [[[block] findInst $name] getMaster]
     set width  [microns [$master getWidth]]
     set x [expr {$side eq "west" ? $core_x0 : $core_x1 - $width}]
     place_macro -macro_name $name -location [list $x $y] -orientation $orient
-    set y [microns [[[[block] findInst $name] getBBox] yMax]]
+    set y [expr {[microns [[[[block] findInst $name] getBBox] yMax]] + $::env(MACRO_STACK_GAP)}]
   }
 
   # Tag macros from the north edge down

@@ -19,14 +19,8 @@ foreach master $sram_masters {
 }
 
 # ----------------------------------------------------------------------------
-# Slow corner views
+# Timing views
 # ----------------------------------------------------------------------------
-set lib_files {}
-foreach vt $::env(VT_LIST) {
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    lappend lib_files {*}[lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_SS_nldm_2*.lib*]]
-  }
-}
-foreach master $sram_masters {
-  lappend lib_files $platform/lib/NLDM/$master.lib
-}
+# The kit's cells and the SRAMs come by corner from common.tcl: placement
+# reads the slow corner alone, the clock tree and later stages the slow and
+# fast corners together.

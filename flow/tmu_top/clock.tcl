@@ -7,6 +7,7 @@
 set_wire_rc -clock -layer M5
 
 # Tree settings
-set clock_buffers  {BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R}
-set clock_root     BUFx12_ASAP7_75t_R
+set clock_buffers  {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set clock_root     BUFx12_ASAP7_75t_L
 set clock_max_skew 30
+set clock_tree_options {}

@@ -47,3 +47,13 @@ export SCAN_MAX_LENGTH        = 1600
 # ----------------------------------------------------------------------------
 export PLACE_DENSITY          = 0.68
 export MAX_WIRE_LENGTH        = 100
+
+# ----------------------------------------------------------------------------
+# Clock tree and routing
+# ----------------------------------------------------------------------------
+export SETUP_MARGIN           = 15
+export HOLD_MARGIN            = 10
+export MIN_CLOCK_ROUTING_LAYER = M4
+export ROUTE_LAYER_ADJUSTMENT = M2 0.5 M3 0.35 M4-M7 0.2
+export FILL_CELLS             = $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
+export DETAILED_ROUTE_ITERATIONS = 64

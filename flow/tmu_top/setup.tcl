@@ -19,20 +19,19 @@ foreach master $sram_masters {
 }
 
 # ----------------------------------------------------------------------------
-# Slow corner views
+# Timing views
 # ----------------------------------------------------------------------------
-set lib_files {}
-foreach vt $::env(VT_LIST) {
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    lappend lib_files {*}[lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_SS_nldm_2*.lib*]]
-  }
-}
-foreach master $sram_masters {
-  lappend lib_files $platform/lib/NLDM/$master.lib
-}
+# The kit's cells and the SRAMs come by corner from common.tcl: placement
+# reads the slow corner alone, the clock tree and later stages the slow and
+# fast corners together.
 
 # ----------------------------------------------------------------------------
 # Slice views
 # ----------------------------------------------------------------------------
+# The routed slice's abstract, and its timing view of each corner, written
+# one corner a session.
 lappend lef_files build/tmu_slice/tmu_slice.lef
-lappend lib_files build/tmu_slice/tmu_slice.lib
+set extra_lib_files [dict create]
+foreach corner {slow typical fast} {
+  dict set extra_lib_files $corner build/tmu_slice/tmu_slice_${corner}.lib
+}
