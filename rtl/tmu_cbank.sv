@@ -182,13 +182,30 @@ module tmu_cbank
   );
 
   // Valid bits
-  logic [ROWS-1:0] row_valid;
+  // A fill's valid bit is set one cycle after its write, in the forward
+  // cycle, which keeps the 256 enables off the slot state. No lookup falls in
+  // the forward cycle, because issue stops while fill_valid is high, and the
+  // bank is busy until the forward is done, so no clear falls between.
+  logic                     valid_set;
+  logic [CTAG_ROW_BITS-1:0] valid_row;
+  logic [ROWS-1:0]          row_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      valid_set <= 1'b0;
+    else
+      valid_set <= fill_write;
+  end
+
+  always_ff @(posedge clk) begin
+    valid_row <= fill_row;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || inval_clear)
       row_valid <= '0;
-    else if (fill_write)
-      row_valid[fill_row] <= 1'b1;
+    else if (valid_set)
+      row_valid[valid_row] <= 1'b1;
   end
 
   // --------------------------------------------------------------------------
@@ -198,6 +215,7 @@ module tmu_cbank
   logic [3:0]               lookup_mask;
   logic [1:0]               lookup_slot;
   logic [CTAG_ROW_BITS-1:0] lookup_row;
+  logic [27:0]              lookup_tag;
   logic                     lookup_match;
   logic                     hit;
   logic                     miss;
@@ -214,13 +232,15 @@ module tmu_cbank
     end
   end
 
-  // The row is kept so the valid-bit read does not wait for the slot select
+  // Row and tag are kept from the issue cycle, so the valid-bit read and the
+  // compare start at registers beside the tag macro. The winner's head holds
+  // until delivery, so the tag is the one that the head still carries.
   always_ff @(posedge clk) begin
     lookup_row <= ram_addr;
+    lookup_tag <= head_addr[winner][35:8];
   end
 
-  assign lookup_match = row_valid[lookup_row]
-                      & (tag_rdata == {4'b0000, head_addr[lookup_slot][35:8]});
+  assign lookup_match = row_valid[lookup_row] & (tag_rdata == {4'b0000, lookup_tag});
   assign hit          = lookup_valid & lookup_match;
   assign miss         = lookup_valid & ~lookup_match;
 
