@@ -13,9 +13,9 @@ set scan_enable [net_of_port scan_en]
 # Flop swap
 # ----------------------------------------------------------------------------
 # Every DFFHQNxN becomes SDFHxN of the same threshold voltage, under the same
-# name and on the same nets. Reset and synchronizer stages keep their flops:
-# they have no scan twin with an asynchronous clear, and a chain must never
-# pass through a synchronizer.
+# name, on the same nets and in the same placement group. Reset and
+# synchronizer stages keep their flops: they have no scan twin with an
+# asynchronous clear, and a chain must never pass through a synchronizer.
 set swapped 0
 set kept    0
 foreach inst [[block] getInsts] {
@@ -33,6 +33,7 @@ foreach inst [[block] getInsts] {
     error "no scan flop for [$master getName]"
   }
 
+  set group [$inst getGroup]
   set connections {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -46,6 +47,9 @@ foreach inst [[block] getInsts] {
     [$flop findITerm $pin] connect $net
   }
   [$flop findITerm SE] connect $scan_enable
+  if {$group ne "NULL"} {
+    $group addInst $flop
+  }
   incr swapped
 }
 puts "scan: $swapped flops swapped, $kept left unscanned"

@@ -159,6 +159,86 @@ foreach inst $slices {
 }
 
 # ============================================================================
+# North band region
+# ============================================================================
+# The request, remap, lane and result logic is fenced into the north band.
+# Left free, the first placement pushed whole lanes out of the slice row to
+# the south, and the chains stitched there held them in the south band, so
+# that each of their paths crossed the slices twice.
+#
+# The group holds the band's registers, the logic that feeds them and the
+# logic that they drive up to the next register, slice or port, such as the
+# footprint and result muxes in front of the slice pins. Logic that also
+# feeds a register or memory of the south band stays out of it, the reset
+# and test bypass above all, whose fanout covers both bands.
+proc cone {seeds forward} {
+  set member [dict create]
+  set queue $seeds
+  while {[llength $queue]} {
+    set next {}
+    foreach inst $queue {
+      foreach iterm [$inst getITerms] {
+        if {$forward ? ![$iterm isOutputSignal] : ![$iterm isInputSignal]} {
+          continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          if {$forward ? ![$other isInputSignal] : ![$other isOutputSignal]} {
+            continue
+          }
+          set cell [$other getInst]
+          set name [$cell getName]
+          if {[dict exists $member $name] || [is_macro $cell] || [is_register $cell]} {
+            continue
+          }
+          dict set member $name $cell
+          lappend next $cell
+        }
+      }
+    }
+    set queue $next
+  }
+  return $member
+}
+
+set north_registers {}
+set south_seeds $memories
+foreach inst [standard_cells] {
+  if {![is_register $inst]} {
+    continue
+  }
+  if {[regexp -- $::env(NORTH_PATTERN) [$inst getName]]} {
+    lappend north_registers $inst
+  } else {
+    lappend south_seeds $inst
+  }
+}
+set taken [cone $south_seeds 0]
+set north_group $north_registers
+foreach cells [list [cone $north_registers 0] [cone $north_registers 1]] {
+  dict for {name inst} $cells {
+    if {![dict exists $taken $name]} {
+      lappend north_group $inst
+      dict set taken $name $inst
+    }
+  }
+}
+
+set north_y0 [expr {$slice_y + [snap $slice_height $row_height]}]
+set region [odb::dbRegion_create [block] north]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [dbu $core_x0] [dbu $north_y0] [dbu $core_x1] [dbu $core_y1]
+set group [odb::dbGroup_create $region north]
+foreach inst $north_group {
+  $group addInst $inst
+}
+puts [format "north region: %d cells (%.1f um2) above y = %.2f um" \
+  [llength $north_group] [cell_area $north_group] $north_y0]
+
+# ============================================================================
 # Memory row
 # ============================================================================
 # Flush with the core's south edge at the middle of the die. The first macro
