@@ -82,6 +82,29 @@ module tmu_top (
     .rst_n_sync  (tex_rst_n_sync)
   );
 
+  // tex_clk reset copies
+  // Each band takes the synchronized reset through a third stage of its own,
+  // which stands in the band, so that the release reaches every register of
+  // the band in one cycle. Both copies release on the same edge. They are
+  // cleared and bypassed like the synchronizer, so they stay off the chains.
+  logic tex_reset_north;
+  logic tex_reset_south;
+  logic tex_rst_n_north;
+  logic tex_rst_n_south;
+
+  always_ff @(posedge tex_clk or negedge tex_rst_n) begin
+    if (!tex_rst_n) begin
+      tex_reset_north <= 1'b0;
+      tex_reset_south <= 1'b0;
+    end else begin
+      tex_reset_north <= tex_rst_n_sync;
+      tex_reset_south <= tex_rst_n_sync;
+    end
+  end
+
+  assign tex_rst_n_north = test_mode ? tex_rst_n : tex_reset_north;
+  assign tex_rst_n_south = test_mode ? tex_rst_n : tex_reset_south;
+
   tmu_reset_sync u_fab_reset_sync (
     .clk         (fab_clk),
     .rst_n_async (fab_rst_n),
@@ -112,7 +135,7 @@ module tmu_top (
     .TAG_DEPTH  (TAG_DEPTH)
   ) u_req_stage (
     .clk          (tex_clk),
-    .rst_n        (tex_rst_n_sync),
+    .rst_n        (tex_rst_n_north),
     .req_valid    (req_valid),
     .req_ready    (req_ready_q),
     .req_sample   (req_sample),
@@ -176,7 +199,7 @@ module tmu_top (
 
   tmu_apb_regs u_apb_regs (
     .clk          (tex_clk),
-    .rst_n        (tex_rst_n_sync),
+    .rst_n        (tex_rst_n_south),
     .xfer_req     (xfer_req),
     .xfer_ack     (xfer_ack),
     .xfer_write   (xfer_write),
@@ -226,7 +249,7 @@ module tmu_top (
 
   tmu_inval_ctrl u_inval_ctrl (
     .clk              (tex_clk),
-    .rst_n            (tex_rst_n_sync),
+    .rst_n            (tex_rst_n_south),
     .ctrl_write       (ctrl_write),
     .status_write     (status_write),
     .write_bits       (write_bits),
@@ -287,7 +310,7 @@ module tmu_top (
   // each lane is written out rather than generated.
   tmu_remap u_remap0 (
     .clk             (tex_clk),
-    .rst_n           (tex_rst_n_sync),
+    .rst_n           (tex_rst_n_north),
     .scan_en         (scan_en),
     .in_valid        (issue[0]),
     .in_sample       (issue_sample[63:0]),
@@ -309,7 +332,7 @@ module tmu_top (
 
   tmu_remap u_remap1 (
     .clk             (tex_clk),
-    .rst_n           (tex_rst_n_sync),
+    .rst_n           (tex_rst_n_north),
     .scan_en         (scan_en),
     .in_valid        (issue[1]),
     .in_sample       (issue_sample[127:64]),
@@ -331,7 +354,7 @@ module tmu_top (
 
   tmu_remap u_remap2 (
     .clk             (tex_clk),
-    .rst_n           (tex_rst_n_sync),
+    .rst_n           (tex_rst_n_north),
     .scan_en         (scan_en),
     .in_valid        (issue[2]),
     .in_sample       (issue_sample[191:128]),
@@ -353,7 +376,7 @@ module tmu_top (
 
   tmu_remap u_remap3 (
     .clk             (tex_clk),
-    .rst_n           (tex_rst_n_sync),
+    .rst_n           (tex_rst_n_north),
     .scan_en         (scan_en),
     .in_valid        (issue[3]),
     .in_sample       (issue_sample[255:192]),
@@ -379,7 +402,7 @@ module tmu_top (
   for (genvar i = 0; i < LANES; i++) begin : g_lane
     tmu_lane_queue #(.DEPTH(LANE_DEPTH)) u_lane_queue (
       .clk            (tex_clk),
-      .rst_n          (tex_rst_n_sync),
+      .rst_n          (tex_rst_n_north),
       .in_valid       (remap_valid[i]),
       .in_blk_valid   (remap_blk_valid[i]),
       .in_blk_addr    (remap_blk_addr[i]),
@@ -416,7 +439,7 @@ module tmu_top (
   // listens to all four block buses.
   tmu_slice u_slice0 (
     .tex_clk        (tex_clk),
-    .tex_rst_n      (tex_rst_n_sync),
+    .tex_rst_n      (tex_rst_n_south),
     .fp_valid       (fp_valid[0]),
     .fp_ready       (fp_ready[0]),
     .fp_blk_valid   (fp_blk_valid[0]),
@@ -449,7 +472,7 @@ module tmu_top (
 
   tmu_slice u_slice1 (
     .tex_clk        (tex_clk),
-    .tex_rst_n      (tex_rst_n_sync),
+    .tex_rst_n      (tex_rst_n_south),
     .fp_valid       (fp_valid[1]),
     .fp_ready       (fp_ready[1]),
     .fp_blk_valid   (fp_blk_valid[1]),
@@ -482,7 +505,7 @@ module tmu_top (
 
   tmu_slice u_slice2 (
     .tex_clk        (tex_clk),
-    .tex_rst_n      (tex_rst_n_sync),
+    .tex_rst_n      (tex_rst_n_south),
     .fp_valid       (fp_valid[2]),
     .fp_ready       (fp_ready[2]),
     .fp_blk_valid   (fp_blk_valid[2]),
@@ -515,7 +538,7 @@ module tmu_top (
 
   tmu_slice u_slice3 (
     .tex_clk        (tex_clk),
-    .tex_rst_n      (tex_rst_n_sync),
+    .tex_rst_n      (tex_rst_n_south),
     .fp_valid       (fp_valid[3]),
     .fp_ready       (fp_ready[3]),
     .fp_blk_valid   (fp_blk_valid[3]),
@@ -562,7 +585,7 @@ module tmu_top (
     .TAG_DEPTH    (TAG_DEPTH)
   ) u_rsp_join (
     .clk       (tex_clk),
-    .rst_n     (tex_rst_n_sync),
+    .rst_n     (tex_rst_n_north),
     .tag_push  (tag_push),
     .tag_in    (issue_tag),
     .tag_pop   (tag_pop),
@@ -583,7 +606,7 @@ module tmu_top (
   tmu_ccache u_ccache (
     .tex_clk         (tex_clk),
     .fab_clk         (fab_clk),
-    .tex_rst_n       (tex_rst_n_sync),
+    .tex_rst_n       (tex_rst_n_south),
     .fab_rst_n       (fab_rst_n_sync),
     .fab_rst_n_async (fab_rst_n),
     .scan_en         (scan_en),
@@ -640,14 +663,14 @@ module tmu_top (
     tex_reset_seen = 1'b0;
 
   always @(posedge tex_clk) begin
-    if (!tex_rst_n_sync)
+    if (!tex_rst_n_north)
       tex_reset_seen <= 1'b1;
   end
 
   // The lane credits count on every remapper returning its footprint in
   // the same cycle
   for (genvar i = 1; i < LANES; i++) begin : g_lane_check
-    a_lanes_in_step: assert property (@(posedge tex_clk) disable iff (!tex_reset_seen || !tex_rst_n_sync)
+    a_lanes_in_step: assert property (@(posedge tex_clk) disable iff (!tex_reset_seen || !tex_rst_n_north)
                                       remap_valid[i] == remap_valid[0]);
   end
 `endif
