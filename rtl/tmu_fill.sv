@@ -56,6 +56,11 @@ module tmu_fill (
   // --------------------------------------------------------------------------
   // Miss selection
   // --------------------------------------------------------------------------
+  // The banks' requests are registered here first, so the pick and the
+  // address mux start at local flops and not across the memory row. The
+  // registered copy drops the slot granted in the same cycle, whose sent
+  // flag the bank sets only at that edge.
+  logic [15:0] request;
   logic [3:0]  pointer;
   logic [15:0] upper;
   logic [3:0]  pick;
@@ -72,10 +77,17 @@ module tmu_fill (
     end
   endfunction
 
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      request <= 16'd0;
+    else
+      request <= send_request & ~send_grant;
+  end
+
   // Round robin over bank-major slots, starting at the pointer
-  assign upper      = send_request & ~((16'd1 << pointer) - 16'd1);
-  assign pick       = (|upper) ? lowest(upper) : lowest(send_request);
-  assign pick_valid = |send_request;
+  assign upper      = request & ~((16'd1 << pointer) - 16'd1);
+  assign pick       = (|upper) ? lowest(upper) : lowest(request);
+  assign pick_valid = |request;
   assign read_fire  = aligned & read_valid & read_ready;
   assign read_load  = pick_valid & ~fab_down & (~read_valid | read_fire);
   assign send_grant = read_load ? (16'd1 << pick) : 16'd0;
@@ -145,5 +157,25 @@ module tmu_fill (
     fill_error <= response_error;
     fill_data  <= response_data;
   end
+
+  // --------------------------------------------------------------------------
+  // Assertions
+  // --------------------------------------------------------------------------
+`ifndef SYNTHESIS
+  // The state is random until the first reset
+  logic reset_seen;
+
+  initial
+    reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  // A registered request is still raised by its bank
+  a_request_live : assert property (@(posedge clk) disable iff (!reset_seen || !rst_n)
+    (request & ~send_request) == 16'd0);
+`endif
 
 endmodule
