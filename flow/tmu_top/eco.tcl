@@ -1,10 +1,14 @@
 # ============================================================================
 # eco.tcl
-# Setup repair round on the placed top
+# Setup and hold repair round on the placed top
 # ============================================================================
 
 # Sizing and buffering only, so the netlist keeps its logic for equivalence
 repair_timing -setup -skip_pin_swap -skip_gate_cloning -max_passes 10
+
+# The top's chain ports stand under their stripes, next to the first flop of
+# each chain, and scan_in is timed from zero at hold
+repair_timing -hold -skip_pin_swap -skip_gate_cloning
 
 # Timing repair leaves slew and load limits to this pass
 repair_design

@@ -273,8 +273,8 @@ foreach inst $memories {
 # ============================================================================
 # Lane i's sample and texel bits stand above slice i. Handshakes and tags sit
 # at the middle of the north edge, AXI at the middle of the south edge with
-# APB to its west and clocks, resets and test ports to its east. Slice
-# chains leave under their slice.
+# APB to its west and clocks, resets, test ports and the fab_clk and apb_clk
+# chains to its east. Slice chains leave under their slice.
 proc bits {name first count} {
   set names {}
   for {set bit $first} {$bit < $first + $count} {incr bit} {
@@ -287,6 +287,10 @@ proc edge_span {edge x0 x1} {
   return [format "%s:%.3f-%.3f" $edge $x0 $x1]
 }
 
+# The top's twelve tex_clk chains are stitched in stripes from west to east,
+# so chains 32 + 3i to 34 + 3i leave under slice i with the slice's own. From
+# one group at the middle, the end of a west or east chain missed the half
+# period that its port is timed at.
 set pin_pitch [expr {2 * 0.048 * 1.25}]
 for {set lane 0} {$lane < 4} {incr lane} {
   set x0 [lindex $slice_x $lane]
@@ -294,7 +298,8 @@ for {set lane 0} {$lane < 4} {incr lane} {
   set_io_pin_constraint -pin_names [concat [bits req_sample [expr {64 * $lane}] 64] \
     [bits rsp_texel [expr {32 * $lane}] 32]] -region [edge_span top $x0 $x1]
   set_io_pin_constraint -pin_names [concat [bits scan_in [expr {8 * $lane}] 8] \
-    [bits scan_out [expr {8 * $lane}] 8]] -region [edge_span bottom $x0 $x1]
+    [bits scan_out [expr {8 * $lane}] 8] [bits scan_in [expr {32 + 3 * $lane}] 3] \
+    [bits scan_out [expr {32 + 3 * $lane}] 3]] -region [edge_span bottom $x0 $x1]
 }
 
 set handshakes [concat req_valid req_ready rsp_valid rsp_ready [get_ports req_tag*] [get_ports rsp_tag*]]
@@ -312,7 +317,7 @@ set_io_pin_constraint -pin_names $apb \
   -region [edge_span bottom [expr {$apb_x1 - [llength $apb] * $pin_pitch}] $apb_x1]
 
 set control [concat tex_clk fab_clk apb_clk tex_rst_n fab_rst_n apb_rst_n scan_en test_mode \
-  [bits scan_in 32 14] [bits scan_out 32 14]]
+  [bits scan_in 44 2] [bits scan_out 44 2]]
 set control_x0 [expr {$middle + $axi_span + 2.0}]
 set_io_pin_constraint -pin_names $control \
   -region [edge_span bottom $control_x0 [expr {$control_x0 + [llength $control] * $pin_pitch}]]
