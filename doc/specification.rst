@@ -86,9 +86,12 @@ An arbiter picks one head, and every head in the other queues with the same
 block address is served by the same read, so the four samples of a quad that
 share a block cost one read. The bank reads tag and data in one cycle,
 compares, and drives its 128-bit block bus with one valid bit for each slice.
-A miss goes to the fill unit, which reads the block over AXI on fab_clk. The
-returned block is written into the bank and forwarded on the bus to every
-slice that waits for it. Other slices' hits proceed meanwhile.
+The row and the tag of the winning head are both registered with the read,
+so the compare starts at the tag macro's outputs. A miss goes to the fill
+unit, which registers the banks' requests before it picks one and reads the
+block over AXI on fab_clk. The returned block is written into the bank and
+forwarded on the bus to every slice that waits for it, and the row's valid
+bit is set in the forward cycle. Other slices' hits proceed meanwhile.
 
 3 Bank mapping and cache indexing
 =================================
@@ -261,12 +264,17 @@ shift    all three at 200 MHz (5.0 ns)         1          1
 
 Each domain has one active-low reset port, asserted asynchronously and released
 through a reset synchronizer of its own domain (``tmu_reset_sync``). Functional
-flip-flops use a synchronous reset from the synchronizer, because no ASAP7
-scan flip-flop has an asynchronous one, and only control state is reset. Every
-valid and ready output port is gated after its register by the asynchronous
-reset of its domain, so no port takes part in a transfer from the first cycle
-of reset. The minimum lengths and the effect of each reset alone are in the
-interface specification, section 7.
+flip-flops use a synchronous reset from the synchronizer, because no ASAP7 scan
+flip-flop has an asynchronous one, and only control state is reset. The tex_clk
+synchronizer feeds one further stage for each band of the top
+(``tex_reset_north`` and ``tex_reset_south``), cleared and bypassed like the
+synchronizer, so that the release reaches every register of a band within one
+cycle. Both copies release on the same edge, three tex_clk edges after
+tex_rst_n rises. The slices take the south copy. Every valid and ready output
+port is gated after its register by the asynchronous reset of its domain, so no
+port takes part in a transfer from the first cycle of reset. The minimum
+lengths and the effect of each reset alone are in the interface specification,
+section 7.
 
 fab_rst_n is the AXI interface reset, shared with the fabric as AXI defines it,
 so both sides drop the outstanding reads. The tex side keeps its misses and
@@ -294,16 +302,17 @@ needed on the misses.
 =======================
 
 Every functional flip-flop is a scan flip-flop except the stages of the reset
-and CDC synchronizers. Each slice has eight chains, all on tex_clk. The top has
-its own chains, twelve for tex_clk, one for fab_clk and one for apb_clk, so no
-chain mixes clocks and no lock-up latch is needed. Every chain is at most
-1,600 flip-flops long and reaches its own top-level port. The top's tex_clk
-logic has about 17,100 flip-flops, which need eleven chains, so twelve leave
-room for growth. The scan ports are
+and CDC synchronizers and the two tex_clk reset copies. Each slice has eight
+chains, all on tex_clk. The top has its own chains, twelve for tex_clk, one
+for fab_clk and one for apb_clk, so no chain mixes clocks and no lock-up latch
+is needed. Every chain is at most 1,600 flip-flops long and reaches its own
+top-level port. The top's tex_clk logic has about 17,100 flip-flops, which
+need eleven chains, so twelve leave room for growth. The scan ports are
 declared in the RTL with scan_out tied low, and the chains are stitched by
-location after global placement. The scan flip-flop SDFHx1 has only an
-inverted output, so chains invert, and the scan shift simulation allows for
-it.
+location after global placement. The top's tex_clk chains are cut into
+stripes from west to east, and the ports of chains 32 + 3i to 34 + 3i stand on
+the south edge under slice i. The scan flip-flop SDFHx1 has only an inverted
+output, so chains invert, and the scan shift simulation allows for it.
 
 Clock gates are ASAP7 ICG cells behind the wrapper ``tmu_clock_gate``, with the
 test enable driven by scan_en.
@@ -323,26 +332,33 @@ macros in one row at the centre, back to back in pairs with their pin edges
 facing channels, with the compressed-cache control, the block buses, the AXI
 master and the APB slave in a strip of rows above the memory row. Lane i's
 request and result pins sit above slice i, and the AXI pins at the centre of
-the south edge, so every bus runs straight from its pins to its logic. The block buses run along the south
-band and enter each slice from its south edge, so no bus passes through a
-channel. The channels carry the tex_clk trunk, the 40-bit descriptor write bus
-and power.
+the south edge, so every bus runs straight from its pins to its logic. The
+block buses run along the south band and enter each slice from its south
+edge, so no bus passes through a channel. The channels carry the tex_clk
+trunk, the 40-bit descriptor write bus and power.
+
+The north band is a placement region that holds the band's registers, the
+logic that feeds them and the logic that they drive up to the next register,
+slice or port. Logic that also feeds a south-band register or macro, such as
+the reset bypass, stays outside it. Without the region, placement moved whole
+lanes into the south band, where the scan chains stitched there held them,
+and their paths crossed the slice row twice.
 
 The top's dimensions follow from the slice and from the bands, as listed
-below (floorplan of the run record top_bank_strip).
+below (floorplan of the run record top_north_region).
 
 =====================  ==================  ==================================================
 Item                   Size                Derivation
 =====================  ==================  ==================================================
 Core width             460.7 um            4 slices of 111.1 um and 3 channels of 5.4 um
-North band             35.9 um             8,238 um2 of north-band cells (remappers,
+North band             35.9 um             8,249 um2 of north-band cells (remappers,
                                            descriptor copies, lane and result FIFOs, join)
                                            at 50% over the core width
-South band             55.9 um             the memory row with its halos (46.2 um) and a
-                                           9.7 um strip of rows above it for 2,210 um2 of
+South band             56.2 um             the memory row with its halos (46.2 um) and a
+                                           10.0 um strip of rows above it for 2,258 um2 of
                                            compressed-cache cells at 50%
-Core height            278.1 um            north band, slice height 186.3 um, south band
-Die                    462.9 x 280.3 um    core with the edge margins (1.65 : 1)
+Core height            278.4 um            north band, slice height 186.3 um, south band
+Die                    462.9 x 280.5 um    core with the edge margins (1.65 : 1)
 =====================  ==================  ==================================================
 
 The strip above the memory row keeps each bank's logic beside its macros.

@@ -27,3 +27,7 @@ top_blkreq_final_wire_200,tmu_top,5_eco,-471.8,-319588.9,14.1,,not routed,13798.
 top_blkreq_1,tmu_top,5_eco,-332.6,-149162.4,14.1,0.0990,not routed,13178.1,83.31,top_block_request.rst
 top_strip_row_width,tmu_top,5_eco,-400.0,-188130.4,14.3,,not routed,13018.1,76.70,top_bank_strip.rst
 top_strip_core_width,tmu_top,5_eco,-239.1,-89023.7,10.5,0.0997,not routed,12827.4,80.13,top_bank_strip.rst
+top_region_all_seeded,tmu_top,5_eco,-764.1,-476798.9,12.4,,not routed,,,top_north_region.rst
+top_region_bank_regs,tmu_top,5_eco,-178.3,-7943.9,14.4,,not routed,,,top_north_region.rst
+top_reset_copies,tmu_top,5_eco,-34.3,-108.5,-7.0,0.0983,not routed,13759.6,80.78,top_north_region.rst
+top_hold_repair,tmu_top,5_eco,-32.0,-100.1,1.9,0.0983,not routed,13760.3,80.78,top_north_region.rst
