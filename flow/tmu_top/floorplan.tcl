@@ -159,6 +159,86 @@ foreach inst $slices {
 }
 
 # ============================================================================
+# North band region
+# ============================================================================
+# The request, remap, lane and result logic is fenced into the north band.
+# Left free, the first placement pushed whole lanes out of the slice row to
+# the south, and the chains stitched there held them in the south band, so
+# that each of their paths crossed the slices twice.
+#
+# The group holds the band's registers, the logic that feeds them and the
+# logic that they drive up to the next register, slice or port, such as the
+# footprint and result muxes in front of the slice pins. Logic that also
+# feeds a register or memory of the south band stays out of it, the reset
+# and test bypass above all, whose fanout covers both bands.
+proc cone {seeds forward} {
+  set member [dict create]
+  set queue $seeds
+  while {[llength $queue]} {
+    set next {}
+    foreach inst $queue {
+      foreach iterm [$inst getITerms] {
+        if {$forward ? ![$iterm isOutputSignal] : ![$iterm isInputSignal]} {
+          continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          if {$forward ? ![$other isInputSignal] : ![$other isOutputSignal]} {
+            continue
+          }
+          set cell [$other getInst]
+          set name [$cell getName]
+          if {[dict exists $member $name] || [is_macro $cell] || [is_register $cell]} {
+            continue
+          }
+          dict set member $name $cell
+          lappend next $cell
+        }
+      }
+    }
+    set queue $next
+  }
+  return $member
+}
+
+set north_registers {}
+set south_seeds $memories
+foreach inst [standard_cells] {
+  if {![is_register $inst]} {
+    continue
+  }
+  if {[regexp -- $::env(NORTH_PATTERN) [$inst getName]]} {
+    lappend north_registers $inst
+  } else {
+    lappend south_seeds $inst
+  }
+}
+set taken [cone $south_seeds 0]
+set north_group $north_registers
+foreach cells [list [cone $north_registers 0] [cone $north_registers 1]] {
+  dict for {name inst} $cells {
+    if {![dict exists $taken $name]} {
+      lappend north_group $inst
+      dict set taken $name $inst
+    }
+  }
+}
+
+set north_y0 [expr {$slice_y + [snap $slice_height $row_height]}]
+set region [odb::dbRegion_create [block] north]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [dbu $core_x0] [dbu $north_y0] [dbu $core_x1] [dbu $core_y1]
+set group [odb::dbGroup_create $region north]
+foreach inst $north_group {
+  $group addInst $inst
+}
+puts [format "north region: %d cells (%.1f um2) above y = %.2f um" \
+  [llength $north_group] [cell_area $north_group] $north_y0]
+
+# ============================================================================
 # Memory row
 # ============================================================================
 # Flush with the core's south edge at the middle of the die. The first macro
@@ -193,8 +273,8 @@ foreach inst $memories {
 # ============================================================================
 # Lane i's sample and texel bits stand above slice i. Handshakes and tags sit
 # at the middle of the north edge, AXI at the middle of the south edge with
-# APB to its west and clocks, resets and test ports to its east. Slice
-# chains leave under their slice.
+# APB to its west and clocks, resets, test ports and the fab_clk and apb_clk
+# chains to its east. Slice chains leave under their slice.
 proc bits {name first count} {
   set names {}
   for {set bit $first} {$bit < $first + $count} {incr bit} {
@@ -207,6 +287,10 @@ proc edge_span {edge x0 x1} {
   return [format "%s:%.3f-%.3f" $edge $x0 $x1]
 }
 
+# The top's twelve tex_clk chains are stitched in stripes from west to east,
+# so chains 32 + 3i to 34 + 3i leave under slice i with the slice's own. From
+# one group at the middle, the end of a west or east chain missed the half
+# period that its port is timed at.
 set pin_pitch [expr {2 * 0.048 * 1.25}]
 for {set lane 0} {$lane < 4} {incr lane} {
   set x0 [lindex $slice_x $lane]
@@ -214,7 +298,8 @@ for {set lane 0} {$lane < 4} {incr lane} {
   set_io_pin_constraint -pin_names [concat [bits req_sample [expr {64 * $lane}] 64] \
     [bits rsp_texel [expr {32 * $lane}] 32]] -region [edge_span top $x0 $x1]
   set_io_pin_constraint -pin_names [concat [bits scan_in [expr {8 * $lane}] 8] \
-    [bits scan_out [expr {8 * $lane}] 8]] -region [edge_span bottom $x0 $x1]
+    [bits scan_out [expr {8 * $lane}] 8] [bits scan_in [expr {32 + 3 * $lane}] 3] \
+    [bits scan_out [expr {32 + 3 * $lane}] 3]] -region [edge_span bottom $x0 $x1]
 }
 
 set handshakes [concat req_valid req_ready rsp_valid rsp_ready [get_ports req_tag*] [get_ports rsp_tag*]]
@@ -232,7 +317,7 @@ set_io_pin_constraint -pin_names $apb \
   -region [edge_span bottom [expr {$apb_x1 - [llength $apb] * $pin_pitch}] $apb_x1]
 
 set control [concat tex_clk fab_clk apb_clk tex_rst_n fab_rst_n apb_rst_n scan_en test_mode \
-  [bits scan_in 32 14] [bits scan_out 32 14]]
+  [bits scan_in 44 2] [bits scan_out 44 2]]
 set control_x0 [expr {$middle + $axi_span + 2.0}]
 set_io_pin_constraint -pin_names $control \
   -region [edge_span bottom $control_x0 [expr {$control_x0 + [llength $control] * $pin_pitch}]]
