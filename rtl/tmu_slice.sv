@@ -30,7 +30,7 @@ module tmu_slice #(
   input  logic [3:0]   blk_valid,
   input  logic [511:0] blk_data,
   input  logic [3:0]   blk_error,
-  input  logic [1:0]   inval_req,
+  input  logic         inval_req,
   output logic         inval_done,
   input  logic         scan_en,
   input  logic         test_mode,
@@ -70,11 +70,11 @@ module tmu_slice #(
 
   assign rst = ~rst_n;
 
-  // Chains are stitched in layout. The compressed-cache invalidate bit is for the top.
+  // Chains are stitched in layout
   assign scan_out = 8'd0;
 
   logic unused_inputs;
-  assign unused_inputs = ^{scan_in, inval_req[1]};
+  assign unused_inputs = ^scan_in;
 
   // --------------------------------------------------------------------------
   // Entry stage: footprint input register
@@ -468,7 +468,7 @@ module tmu_slice #(
     if (rst)
       inval_block <= 1'b0;
     else
-      inval_block <= inval_req[0];
+      inval_block <= inval_req;
   end
 
   // Block addresses stay in the request register while the footprint gathers
