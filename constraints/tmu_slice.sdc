@@ -12,3 +12,8 @@ source [file join [file dirname [info script]] tmu_slice_func.sdc]
 # spends its effort there. Sign-off holds both pins in each mode by case
 # analysis.
 unset_case_analysis [get_ports scan_en]
+
+# Sign-off holds the slew at register clock pins to 60 ps at the typical
+# corner. Layout aims the trees and their repair at that figure at the slow
+# corner, which leaves room for the routed wires.
+set_max_transition 60 -clock_path [all_clocks]

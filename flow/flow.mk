@@ -55,7 +55,7 @@ $(call stage_rules,build/$(1),2_scan,scan,$(1),,build/$(1)/1_floorplan.odb)
 $(call stage_rules,build/$(1),3_stitch,stitch,$(1),,build/$(1)/2_scan.odb)
 $(call stage_rules,build/$(1),4_place,place,$(1),$(FLOW_DIR)/$(1)/clock.tcl,build/$(1)/3_stitch.odb)
 $(call stage_rules,build/$(1),5_eco,eco,$(1),$(FLOW_DIR)/$(1)/eco.tcl,build/$(1)/4_place.odb)
-$(call stage_rules,build/$(1),6_cts,cts,$(1),$(FLOW_DIR)/$(1)/clock.tcl,build/$(1)/5_eco.odb)
+$(call stage_rules,build/$(1),6_cts,cts,$(1),$(FLOW_DIR)/$(1)/clock.tcl $(CTS_INPUTS_$(1)),build/$(1)/5_eco.odb $(CTS_INPUTS_$(1)))
 $(call stage_rules,build/$(1),7_route,route,$(1),$(FLOW_DIR)/$(1)/clock.tcl,build/$(1)/6_cts.odb)
 $(call stage_rules,build/$(1),8_eco,route_eco,$(1),$(FLOW_DIR)/$(1)/clock.tcl $(FLOW_DIR)/$(1)/route_eco.tcl,build/$(1)/7_route.odb)
 $(call stage_rules,build/$(1),final,final,$(1),,build/$(1)/8_eco.odb)
@@ -82,6 +82,10 @@ endef
 # view of each corner, each corner written in a session of its own.
 VIEW_CORNERS := slow typical fast
 SLICE_VIEWS  := build/tmu_slice/tmu_slice.lef $(foreach corner,$(VIEW_CORNERS),build/tmu_slice/tmu_slice_$(corner).lib)
+
+# The top's trees are balanced to the slice's mean insertion delay
+CTS_INPUTS_tmu_top := build/tmu_slice/reports/final.clocks.rpt
+build/tmu_slice/reports/final.clocks.rpt: build/tmu_slice/final.odb ;
 
 $(eval $(call level_rules,tmu_slice,))
 $(eval $(call level_rules,tmu_top,$(SLICE_VIEWS)))

@@ -4,16 +4,19 @@
 # Cell counts and threshold shares of the netlists
 # ============================================================================
 
-# Words: the slice netlist, then the top netlist. The top holds four slices,
-# so the total counts the slice four times. SLVT may be at most 25% of cells.
+# Words: the slice netlist, then the top netlist, synthesized or placed. The
+# top holds four slices, so the total counts the slice four times. SLVT may
+# be at most 25% of cells.
 
 set -eu
 
 slice=$1
 top=$2
 
+# Fillers, decaps and taps of a placed netlist count as no cells
 count() {
-  grep -E '^ *[A-Za-z0-9_]+_ASAP7_75t_(R|L|SL|SRAM) ' "$1" | awk -v flavour="$2" '
+  grep -E '^ *[A-Za-z0-9_]+_ASAP7_75t_(R|L|SL|SRAM) ' "$1" | grep -v -E '^ *(FILLER|DECAP|TAPCELL)' |
+    awk -v flavour="$2" '
     { split($1, part, "_ASAP7_75t_"); if (flavour == "" || part[2] == flavour) n++ }
     END { print n + 0 }'
 }

@@ -82,8 +82,10 @@ proc centre_of {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Each SRAM clock pin joins the leaf of its clock's register tree whose
-# driver stands nearest to the pin.
+# Each SRAM clock pin gets a leaf buffer of its own, a copy of the register
+# tree's leaf buffer that stands nearest to the pin, driven from the same
+# net, so that it sees the registers' latency and no register leaf carries
+# the macro's load.
 proc attach_macro_clocks {detached} {
   set leaves_of [dict create]
   foreach entry $detached {
@@ -112,10 +114,99 @@ proc attach_macro_clocks {detached} {
         set best_distance $distance
       }
     }
-    $iterm connect $best
-    puts [format "clocks: %s/%s on %s, driver %.1f um away" $inst_name $pin_name [$best getName] \
-      [microns $best_distance]]
+    set leaf_buffer ""
+    foreach leaf_iterm [$best getITerms] {
+      if {[$leaf_iterm isOutputSignal]} {
+        set leaf_buffer [$leaf_iterm getInst]
+      }
+    }
+    set parent [[$leaf_buffer findITerm A] getNet]
+    set name clkbuf_macro_[regsub -all {\W} $inst_name _]
+    set buffer [odb::dbInst_create [block] [$leaf_buffer getMaster] $name]
+    set output [odb::dbNet_create [block] ${name}_net]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $output
+    $iterm connect $output
+    $buffer setLocation [lindex $pin 0] [lindex $pin 1]
+    $buffer setPlacementStatus PLACED
+    puts [format "clocks: %s/%s on its own copy of %s, %.1f um away" $inst_name $pin_name \
+      [$leaf_buffer getName] [microns $best_distance]]
   }
+}
+
+# ----------------------------------------------------------------------------
+# Balance between trees
+# ----------------------------------------------------------------------------
+# Latency of one clock pin at the slow corner, midway between early and late
+proc pin_latency {pin clock} {
+  set head "([get_name $clock] ^) r "
+  with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    error "no arrival of [get_name $clock] at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+proc mean_latency {pins clock} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [pin_latency $pin $clock]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# Registers of a clock at this level, without macros and clock gates
+proc tree_sinks {clock} {
+  set sinks {}
+  foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
+    if {![get_property [$pin instance] is_macro]} {
+      lappend sinks $pin
+    }
+  }
+  return $sinks
+}
+
+# Puts a buffer ahead of the given loads of one clock net, next to the first
+proc insert_clock_buffer {iterms master_name name} {
+  set net [[lindex $iterms 0] getNet]
+  set master [[ord::get_db] findMaster $master_name]
+  set buffer [odb::dbInst_create [block] $master $name]
+  set output [odb::dbNet_create [block] ${name}_net]
+  $output setSigType CLOCK
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  lassign [centre_of [[lindex $iterms 0] getBBox]] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# Delays the loads of a clock net by a chain of buffers until the latency at
+# the measured pins reaches the target, less half a buffer
+proc delay_clock_loads {iterms measured clock target master prefix} {
+  set count 0
+  set latency [mean_latency $measured $clock]
+  set before $latency
+  set chain {}
+  while {$target - $latency > 8.0 && $count < 40} {
+    set buffer [insert_clock_buffer $iterms $master ${prefix}_$count]
+    lappend chain [$buffer getName]
+    set iterms [list [$buffer findITerm A]]
+    incr count
+    estimate_parasitics -placement
+    set latency [mean_latency $measured $clock]
+  }
+  if {[llength $chain]} {
+    set_dont_touch [get_cells $chain]
+  }
+  puts [format "clocks: %s delayed by %d buffers, %.1f to %.1f ps against %.1f ps" \
+    $prefix $count $before $latency $target]
 }
 
 # ----------------------------------------------------------------------------

@@ -205,8 +205,11 @@ proc report_timing {name {parasitics placement}} {
 
 # Violations that detailed routing left, from its report, and the wire
 # length of the signal nets
-proc report_route {name} {
-  set path [file join $::build_dir reports "$name.drc.rpt"]
+proc report_route {name {routed_by ""}} {
+  if {$routed_by eq ""} {
+    set routed_by $name
+  }
+  set path [file join $::build_dir reports "$routed_by.drc.rpt"]
   set violations 0
   if {[file exists $path]} {
     set stream [open $path r]
@@ -240,6 +243,19 @@ proc extract_for_timing {name} {
   set path [stage_path $name spef]
   write_spef $path
   read_spef $path
+}
+
+# One value of a report written by write_report
+proc report_value {path key} {
+  set stream [open $path r]
+  set text [read $stream]
+  close $stream
+  foreach line [split $text "\n"] {
+    if {[lindex $line 0] eq $key} {
+      return [lindex $line 1]
+    }
+  }
+  error "no $key in $path"
 }
 
 proc picoseconds {seconds} {

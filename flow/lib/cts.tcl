@@ -17,10 +17,26 @@ estimate_parasitics -placement
 # of their clock's register tree afterwards.
 set detached [detach_macro_clocks]
 
+# A placement region has done its work once global placement is over, and
+# the tree builder keeps its buffers out of any region, so that registers
+# inside one were left on leaves that reached in from its edge.
+foreach region [[block] getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 clock_tree_synthesis -root_buf $clock_root -buf_list $clock_buffers \
   -max_skew $clock_max_skew {*}$clock_tree_options
 
 attach_macro_clocks $detached
+
+# Trees of different clocks, and of hardened blocks, brought together where
+# the level asks for it
+if {[llength [info procs balance_trees]]} {
+  balance_trees
+}
+
+# Buffers made here by hand join the supply nets like the rest
+global_connect
 
 # ----------------------------------------------------------------------------
 # Constraints with the trees built

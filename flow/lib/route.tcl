@@ -28,14 +28,18 @@ report_timing 7_route_global global_routing
 # ----------------------------------------------------------------------------
 # Repair on the global routes
 # ----------------------------------------------------------------------------
-global_route -start_incremental
-estimate_parasitics -global_routing
-repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_passes 10
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10
-detailed_placement
-global_route -end_incremental -congestion_report_file [file join $build_dir reports 7_route.congestion_repair.rpt]
-report_timing 7_route_repaired global_routing
+# A level whose global routes detour far from their estimate leaves this
+# repair to the ECO rounds on extracted wires (GLOBAL_ROUTE_REPAIR = 0).
+if {$::env(GLOBAL_ROUTE_REPAIR)} {
+  global_route -start_incremental
+  estimate_parasitics -global_routing
+  repair_design
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_passes 10
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10
+  detailed_placement
+  global_route -end_incremental -congestion_report_file [file join $build_dir reports 7_route.congestion_repair.rpt]
+  report_timing 7_route_repaired global_routing
+}
 
 # ----------------------------------------------------------------------------
 # Fillers and detailed routing

@@ -19,7 +19,9 @@ report_timing 8_eco_before extracted
 # Each edit runs inside an incremental global route: the fillers go, the
 # edits are made and legalized, the changed nets are routed again and the
 # gaps filled.
+set ::last_route 7_route
 proc eco_round {body} {
+  set ::last_route 8_eco
   remove_fillers
   global_route -start_incremental
   uplevel #0 $body
@@ -35,7 +37,7 @@ source $flow_dir/$level/route_eco.tcl
 
 check_placement -verbose
 report_area 8_eco
-report_route 8_eco
+report_route 8_eco $::last_route
 report_clocks 8_eco
 report_timing 8_eco extracted
 save_stage 8_eco

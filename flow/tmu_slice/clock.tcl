@@ -10,4 +10,6 @@ set_wire_rc -clock -layer M5
 set clock_buffers  {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set clock_root     BUFx12_ASAP7_75t_L
 set clock_max_skew 30
-set clock_tree_options {}
+# Leaf clusters stay small, so that no routed leaf net is long enough to
+# blunt the edge at its registers
+set clock_tree_options {-sink_clustering_max_diameter 20}

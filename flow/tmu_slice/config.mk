@@ -55,6 +55,7 @@ export PORT_BUFFER_CELL       = BUFx12_ASAP7_75t_R
 # ----------------------------------------------------------------------------
 export SETUP_MARGIN           = 15
 export HOLD_MARGIN            = 10
+export GLOBAL_ROUTE_REPAIR     = 1
 export MIN_CLOCK_ROUTING_LAYER = M4
 export ROUTE_LAYER_ADJUSTMENT = M2 0.5 M3 0.35 M4-M6 0.2
 export FILL_CELLS             = $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))

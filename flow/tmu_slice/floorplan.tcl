@@ -209,7 +209,8 @@ tapcell \
   -halo_width_y   $halo_y
 
 # Rails on M1 and M2, straps on M5 and M6, supply pins on the M6 straps for
-# the top's M7 to land on. The memories' M4 rails join the M5 straps.
+# the top's M7 to land on. The memories' M4 rails join straps of their own
+# on M5.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -224,8 +225,13 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
+# A tag macro draws its current over eight M4 rails, and only two M6
+# straps cross it, so the straps over the memories stand three times as
+# close as in the core and are wide enough for five cuts in each via to M6.
 define_pdn_grid -name memories -voltage_domains CORE -macro \
   -cells $sram_masters -halo [list $halo_x $halo_y $halo_x $halo_y]
+add_pdn_stripe  -grid memories -layer M5 -width 0.408 -spacing 0.072 -pitch 1.8 -offset 0.300
 add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
 
 pdngen

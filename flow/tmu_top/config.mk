@@ -17,10 +17,12 @@ export SRAM_DERATE            = 0.10
 # Floorplan
 # ----------------------------------------------------------------------------
 export CORE_MARGIN            = 1.08
-export CHANNEL_WIDTH          = 5.4
+export CHANNEL_WIDTH          = 9.936
 export BAND_UTILIZATION       = 50
+export BANK_STRIP_UTILIZATION = 25
+export BANK_SLICES            = 0 1 2 3
 export NORTH_PATTERN          = ^(u_remap|u_req_stage|u_rsp_join|g_lane|g_desc|u_desc_table|tex_reset_north)
-export SLICE_ROW_MIN_WIDTH    = 6.0
+export SLICE_ROW_MIN_WIDTH    = 4.0
 export PLACE_SITE             = asap7sc7p5t
 export MACRO_ROWS_HALO_X      = 2.0
 export MACRO_ROWS_HALO_Y      = 2.0
@@ -53,7 +55,8 @@ export MAX_WIRE_LENGTH        = 100
 # ----------------------------------------------------------------------------
 export SETUP_MARGIN           = 15
 export HOLD_MARGIN            = 10
+export GLOBAL_ROUTE_REPAIR     = 0
 export MIN_CLOCK_ROUTING_LAYER = M4
-export ROUTE_LAYER_ADJUSTMENT = M2 0.5 M3 0.35 M4-M7 0.2
+export ROUTE_LAYER_ADJUSTMENT = M2 0.3 M3 0.25 M4-M7 0.2
 export FILL_CELLS             = $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
 export DETAILED_ROUTE_ITERATIONS = 64

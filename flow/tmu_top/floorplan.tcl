@@ -45,10 +45,11 @@ set slice_master [[lindex $slices 0] getMaster]
 set slice_width  [microns [$slice_master getWidth]]
 set slice_height [microns [$slice_master getHeight]]
 
-# Memory row of the south band. Each bank's two data halves stand back to
-# back, and so do pairs of tag macros, so that every pin edge faces a pin
-# channel. A channel holds two halos, two end caps and two hold-buffer strips,
-# soft blockages that the buffers may fill to HOLD_STRIP_FILL percent:
+# Memory groups of the south band. Each bank's two data halves stand back
+# to back, and its tag macro faces the second half, so that every pin edge
+# faces a pin channel. A channel holds two halos, two end caps and two
+# hold-buffer strips, soft blockages that the buffers may fill to
+# HOLD_STRIP_FILL percent:
 #   strip = inputs * buffers * buffer area / (macro height * fill)
 proc bank_of {inst} {
   regexp {cbank(\d+)} [$inst getName] -> bank
@@ -76,8 +77,12 @@ foreach bank {0 1 2 3} {
   lappend data_pairs [lsort -dictionary $pair]
 }
 set tags [lsort -dictionary $tags]
-set pairs [list [lindex $data_pairs 0] [lrange $tags 0 1] [lindex $data_pairs 1] \
-                [lindex $data_pairs 2] [lrange $tags 2 3] [lindex $data_pairs 3]]
+# Each bank's group: its two data halves back to back, then its tag macro,
+# whose pins face the second half's across one pin channel
+set groups {}
+foreach bank {0 1 2 3} {
+  lappend groups [list {*}[lindex $data_pairs $bank] [lindex $tags $bank]]
+}
 
 set macro_height 0.0
 set strip 0.0
@@ -96,22 +101,22 @@ foreach inst $memories {
 }
 set pin_channel [snap [expr {2 * ($halo_x + $endcap_width + $strip)}] $site_width]
 
-set row_width [expr {([llength $pairs] - 1) * $pin_channel}]
-foreach pair $pairs {
-  foreach name $pair {
-    set row_width [expr {$row_width + [microns [[[[block] findInst $name] getMaster] getWidth]]}]
-  }
+set group_width $pin_channel
+foreach name [lindex $groups 0] {
+  set group_width [expr {$group_width + [microns [[[[block] findInst $name] getMaster] getWidth]]}]
 }
-puts [format "memory row: %.3f um wide, pin channels %.3f um (strip %.3f um)" $row_width $pin_channel $strip]
+puts [format "memory groups: %.3f um wide, pin channels %.3f um (strip %.3f um)" $group_width $pin_channel $strip]
 
 # Core width = four slices and three channels. The channels carry only the
-# tex_clk trunk, the descriptor write bus and the supply straps, and pins of
-# neighbouring slices never face each other across them.
+# tex_clk trunk, the descriptor write bus, the reset and the supply straps,
+# and pins of neighbouring slices never face each other across them.
 set core_width [expr {4 * $slice_width + 3 * $channel}]
 
 # Band heights follow from the band's own cell area at BAND_UTILIZATION. The
 # south band stacks the memory row, its halo and a strip of rows across the
-# core that holds the band's cells at that utilization. The strip gives the
+# core that holds the band's cells at BANK_STRIP_UTILIZATION, lower than the
+# north band's, because the four block buses and the sixteen request
+# channels run along the strip to every slice and overflowed it at 50%. The strip gives the
 # bank logic rows above its own macros, where the band was otherwise only
 # the memory row's height and the logic collected at its two ends.
 set band_density [expr {$::env(BAND_UTILIZATION) / 100.0}]
@@ -119,7 +124,7 @@ set north_cells [group_cells $::env(NORTH_PATTERN)]
 set north_area  [cell_area $north_cells]
 set south_area  [expr {[cell_area [standard_cells]] - $north_area}]
 set north_band  [snap [expr {$north_area / $band_density / $core_width}] $row_height]
-set bank_strip  [snap [expr {$south_area / $band_density / $core_width}] $row_height]
+set bank_strip  [snap [expr {$south_area / ($::env(BANK_STRIP_UTILIZATION) / 100.0) / $core_width}] $row_height]
 set south_band  [snap [expr {$macro_height + 2 * $halo_y + $bank_strip}] $row_height]
 set core_height [expr {$south_band + [snap $slice_height $row_height] + $north_band}]
 
@@ -146,15 +151,16 @@ set middle  [expr {($core_x0 + $core_x1) / 2.0}]
 # Slices
 # ============================================================================
 # One row, all R0, lane i at position i from the west, on the south band.
+# place_macro puts each slice's pins on the top's routing tracks, which the
+# router needs to reach them.
 set slice_y [expr {$core_y0 + $south_band}]
 set slice_x {}
 set index 0
 foreach inst $slices {
   set x [expr {$core_x0 + $index * ($slice_width + $channel)}]
-  $inst setOrient R0
-  $inst setLocation [dbu $x] [dbu $slice_y]
+  place_macro -macro_name [$inst getName] -location [list $x $slice_y] -orientation R0
   $inst setPlacementStatus FIRM
-  lappend slice_x $x
+  lappend slice_x [microns [[$inst getBBox] xMin]]
   incr index
 }
 
@@ -241,17 +247,29 @@ puts [format "north region: %d cells (%.1f um2) above y = %.2f um" \
 # ============================================================================
 # Memory row
 # ============================================================================
-# Flush with the core's south edge at the middle of the die. The first macro
-# of each pair is R0 (pins west), the second mirrored (pins east).
-set x [expr {$middle - $row_width / 2.0}]
-foreach pair $pairs {
-  set orient R0
-  foreach name $pair {
-    place_macro -macro_name $name -location [list [snap $x $site_width] $core_y0] -orientation $orient
-    set x [microns [[[[block] findInst $name] getBBox] xMax]]
-    set orient MY
+# Bank i's group stands flush with the core's south edge under slice i
+# (BANK_SLICES names the slice of each bank). With all twelve macros in one
+# row at the middle, the banks' logic, the block buses and the request
+# channels met in a 150 um stretch of the band that the global router could
+# not wire, and with the groups in pairs under the two middle slices the
+# placed and routed top were slower (run record top_route). The first data
+# half is R0 (pins west), the second mirrored (pins east), and the tag macro
+# R0, facing it.
+set bank_slices $::env(BANK_SLICES)
+foreach slice [lsort -unique $bank_slices] {
+  set members [lsearch -all $bank_slices $slice]
+  set span [expr {[llength $members] * $group_width + ([llength $members] - 1) * $pin_channel}]
+  set x [expr {[lindex $slice_x $slice] + ($slice_width - $span) / 2.0}]
+  foreach bank $members {
+    foreach name [lindex $groups $bank] orient {R0 MY R0} {
+      place_macro -macro_name $name -location [list [snap $x $site_width] $core_y0] -orientation $orient
+      set x [microns [[[[block] findInst $name] getBBox] xMax]]
+      if {$orient eq "MY"} {
+        set x [expr {$x + $pin_channel}]
+      }
+    }
+    set x [expr {$x + $pin_channel}]
   }
-  set x [expr {$x + $pin_channel}]
 }
 
 foreach inst $memories {
@@ -328,8 +346,9 @@ place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) \
 # ============================================================================
 # Taps and grid
 # ============================================================================
-# Row pieces in the slice channels are dropped: they are narrower than
-# SLICE_ROW_MIN_WIDTH and would only collect stray cells.
+# The slice channels keep a row strip between their halos, so that the
+# tex_clk trunk and the long nets to the north band get repeaters there.
+# Narrower row pieces are dropped.
 tapcell \
   -distance       $::env(TAP_DISTANCE) \
   -tapcell_master $::env(TAP_CELL_NAME) \
