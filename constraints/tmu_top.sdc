@@ -20,3 +20,8 @@ unset_case_analysis [get_ports scan_en]
 # so these paths are cut for layout.
 set_false_path -setup -from [get_ports {tex_rst_n fab_rst_n apb_rst_n}] \
   -to [concat [all_registers -data_pins] [get_pins u_slice*/tex_rst_n]]
+
+# Sign-off holds the slew at register clock pins to 60 ps at the typical
+# corner. Layout aims the trees and their repair at that figure at the slow
+# corner, which leaves room for the routed wires.
+set_max_transition 60 -clock_path [all_clocks]
