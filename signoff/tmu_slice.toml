@@ -74,6 +74,20 @@ stage  = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan; the RTL ties scan_out low"
 
 # ----------------------------------------------------------------------------
+# Register pairing
+# ----------------------------------------------------------------------------
+
+# Synthesis joins and rebuilds these registers of the decode lanes, the
+# filter and the gather stage, and the register-by-register comparison
+# can't pair them or decide their next states. The equivalence check of the
+# final netlist against the RTL (make eqcheck-tmu_slice) proves them.
+[[retimed]]
+registers = ["u_lane0.*", "u_lane1.*", "g_lane2.*", "g_lane3.*", "u_filter.*",
+             "g_gather_texel*", "gather_present*", "gather_waiting*", "gather_deferred*",
+             "outstanding*", "request_valid*", "lookup_row*"]
+reason    = "joined and rebuilt by synthesis beyond the register pairing; the final netlist is proved equal to the RTL by the equivalence checker"
+
+# ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
 
