@@ -57,7 +57,7 @@ equiv_run = sh tools/eqcheck.sh $(1) $(EQUIV_NETLIST_$(1)) build/$(1)/stages bui
   $(addprefix -blackbox=,$(SYNTH_BLACKBOX_$(1)))
 
 .SECONDEXPANSION:
-eqcheck-%: build/%/synth.v $$(EQUIV_NETLIST_$$*)
+equiv-%: build/%/synth.v $$(EQUIV_NETLIST_$$*)
 	@echo "equivalence: $* ($(EQUIV_NETLIST_$*))"
 	@$(call equiv_run,$*) > build/$*/eqcheck.log 2>&1 || { tail -30 build/$*/eqcheck.log; false; }
 	@grep 'Verdict' build/$*/eqcheck.log
