@@ -116,3 +116,19 @@ reason = "protection attributes are ignored by the register file"
 [[mutants.keep]]
 module = "tmu_slice"
 reason = "hardened level, mutated in its own sign-off run"
+
+# ----------------------------------------------------------------------------
+# Coverage
+# ----------------------------------------------------------------------------
+
+# The APB side answers ID and CTRL reads and every failing access itself, so
+# only STATUS and descriptor reads cross to tex_clk.
+[[coverage.exclude]]
+module = "tmu_apb_regs"
+text   = ["else if (is_desc)"]
+reason = "a read that crosses is always of STATUS or of a descriptor word, so the read capture's last else is never taken"
+
+[[coverage.exclude]]
+module = "tmu_desc_table"
+text   = ["else if (read_face < 3'(FACES))"]
+reason = "the held address loads only from crossing accesses, which reach descriptor words 0 to 12 alone, so no read selects face 6 or 7"
