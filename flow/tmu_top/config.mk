@@ -26,6 +26,7 @@ export SLICE_ROW_MIN_WIDTH    = 4.0
 export PLACE_SITE             = asap7sc7p5t
 export MACRO_ROWS_HALO_X      = 2.0
 export MACRO_ROWS_HALO_Y      = 2.0
+export MACRO_PAIR_GAP         = 0.216
 export HOLD_BUF_CELL          = BUFx2_ASAP7_75t_R
 export HOLD_BUFFERS_PER_INPUT = 3
 export HOLD_STRIP_FILL        = 50

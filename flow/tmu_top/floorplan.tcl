@@ -254,7 +254,8 @@ puts [format "north region: %d cells (%.1f um2) above y = %.2f um" \
 # not wire, and with the groups in pairs under the two middle slices the
 # placed and routed top were slower (run record top_route). The first data
 # half is R0 (pins west), the second mirrored (pins east), and the tag macro
-# R0, facing it.
+# R0, facing it. The two halves stand MACRO_PAIR_GAP apart: the site grid
+# left 20 nm between them, which breaks the M4 spacing of their edges.
 set bank_slices $::env(BANK_SLICES)
 foreach slice [lsort -unique $bank_slices] {
   set members [lsearch -all $bank_slices $slice]
@@ -266,6 +267,8 @@ foreach slice [lsort -unique $bank_slices] {
       set x [microns [[[[block] findInst $name] getBBox] xMax]]
       if {$orient eq "MY"} {
         set x [expr {$x + $pin_channel}]
+      } else {
+        set x [expr {$x + $::env(MACRO_PAIR_GAP)}]
       }
     }
     set x [expr {$x + $pin_channel}]
