@@ -135,6 +135,27 @@ testbench (``+test=NAME``), the Murphi models, or project scripts.
      - Face size 4 takes the tag bank from the face axis (R8). No corner
        collides, so corners are part of the hit workload.
      - ``scripts/bank_map.py``; ``+test=workload``; ``+test=corner``
+   * - R15
+     - With the 12 top macros in one row at the middle of the south band,
+       the banks' logic, the four block buses and the sixteen request
+       channels meet in a 150 um stretch of the band, and global routing
+       overflows there (up to 2,400% of capacity once hold buffers are
+       added).
+     - high
+     - Each bank's three macros stand under the slice of its index, and the
+       band's strip of rows is sized at 25% rather than 50% utilization.
+       The channels carry a row strip for the tree's and the reset's
+       repeaters.
+     - Run record top_route
+   * - R16
+     - The tree builder takes a slice's latest internal register as its
+       insertion delay and leaves fab_clk's small tree far ahead of
+       tex_clk's, so hold repair after the tree ran out of buffers.
+     - high
+     - After the tree, fab_clk's root and each slice's clock pin are delayed
+       to the mean of the top's tex_clk registers, with the slice's mean
+       insertion from its own clock report.
+     - Run record top_route; the top's clock report
 
 2 Model checking
 ================

@@ -325,45 +325,34 @@ test enable driven by scan_en.
 
 The die is a rectangle wider than it is tall, because the north and south
 edges carry the pins. The four slices stand in one row, all in orientation R0,
-with channels of 5.4 um between them. A north band above them holds the
+with channels of 9.936 um between them. A north band above them holds the
 request registers, the four remappers and descriptor copies (lane i above
 slice i), the result FIFOs and the join. A south band below holds the 12 top
-macros in one row at the centre, back to back in pairs with their pin edges
-facing channels, with the compressed-cache control, the block buses, the AXI
-master and the APB slave in a strip of rows above the memory row. Lane i's
-request and result pins sit above slice i, and the AXI pins at the centre of
-the south edge, so every bus runs straight from its pins to its logic. The
-block buses run along the south band and enter each slice from its south
-edge, so no bus passes through a channel. The channels carry the tex_clk
-trunk, the 40-bit descriptor write bus and power.
+macros in four groups, one for each compressed bank, each under the slice of
+its bank's index. A group holds the bank's two data halves back to back and
+its tag macro facing the second half, so that every pin edge faces a pin
+channel. The compressed-cache control, the block buses, the AXI master and
+the APB slave fill a strip of rows above the groups. Lane i's request and
+result pins sit above slice i, and the AXI pins at the centre of the south
+edge. The block buses run along the south band and enter each slice from its
+south edge, so no bus passes through a channel. The channels carry a strip of
+rows for the repeaters of the tex_clk trunk and the reset, the 40-bit
+descriptor write bus and power.
+
+With the 12 macros in one row at the middle of the band, the banks' logic,
+the four block buses and the sixteen request channels met in a 150 um
+stretch of the band, and global routing overflowed there. With the groups in
+pairs under the two middle slices, the placed and routed top were slower
+than with one group under each slice (run record top_route).
 
 The north band is a placement region that holds the band's registers, the
 logic that feeds them and the logic that they drive up to the next register,
 slice or port. Logic that also feeds a south-band register or macro, such as
 the reset bypass, stays outside it. Without the region, placement moved whole
 lanes into the south band, where the scan chains stitched there held them,
-and their paths crossed the slice row twice.
-
-The top's dimensions follow from the slice and from the bands, as listed
-below (floorplan of the run record top_north_region).
-
-=====================  ==================  ==================================================
-Item                   Size                Derivation
-=====================  ==================  ==================================================
-Core width             460.7 um            4 slices of 111.1 um and 3 channels of 5.4 um
-North band             35.9 um             8,249 um2 of north-band cells (remappers,
-                                           descriptor copies, lane and result FIFOs, join)
-                                           at 50% over the core width
-South band             56.2 um             the memory row with its halos (46.2 um) and a
-                                           10.0 um strip of rows above it for 2,258 um2 of
-                                           compressed-cache cells at 50%
-Core height            278.4 um            north band, slice height 186.3 um, south band
-Die                    462.9 x 280.5 um    core with the edge margins (1.65 : 1)
-=====================  ==================  ==================================================
-
-The strip above the memory row keeps each bank's logic beside its macros.
-Without it the banks' cells sat at the two ends of the band, up to 200 um from
-their macros, and the placed top missed tex_clk by a further 94 ps.
+and their paths crossed the slice row twice. The region is removed before the
+clock tree is built, because the tree builder keeps its buffers out of any
+region.
 
 The top routes signals on M1 to M7 and carries power on M8 and M9, joined to
 the slices' M6 straps through M7. The 3% IR limit is shared as 1.0% for the
@@ -373,19 +362,15 @@ slice and 2.0% for the top, and top IR drop is computed with feed points at a
 10.2 Slice
 ----------
 
-The slice is sized from its synthesized area at a starting utilization of
-66%, taken as cell and macro area over core area. The synthesized netlist has
-7,278.7 um2 of cells and the 12 macros 5,969.0 um2, so the core needs
-20,072 um2. The memory column sets the height: four 256x64 macros (42 um
-each), a 64x28 tag macro (6 um) at its north end, and halos give 184 um. The
-core is therefore 109.0 x 184.1 um and the die 111.1 x 186.3 um.
-
 The eight data macros stand in two columns of four along the west and east
 edges, with their pins (all on the left edge, on M4) facing the centre, so the
-west column is mirrored. The tag macros sit at the north end of each column,
-beside the footprint registers. A strip in front of every pin edge is kept
-free of other cells for the hold buffers of the macro inputs (three BUFx2 for
-each input, at 50% density: 0.81 um for a 256x64 and 2.65 um for a 64x28).
+west column is mirrored. Stacked macros stand 0.48 um apart, because the
+first read pin of a macro sits on its bottom edge and the router can't reach
+it against an abutting macro. The tag macros sit at the north end of each
+column, beside the footprint registers. A strip in front of every pin edge is
+kept free of other cells for the hold buffers of the macro inputs (three
+BUFx2 for each input, at 50% density: 0.81 um for a 256x64 and 2.65 um for a
+64x28).
 
 The decoder lanes are 47.5% of the slice's cell area, not the four fifths of
 the first estimate, so the plan's split of the centre by cell area puts their
@@ -395,8 +380,44 @@ lanes are placed without a region. The placer then puts 65% of their area in
 the south, at an even density of about 63% across the centre.
 
 Slices route M1 to M6 and have their supply straps on M5 and M6, with pins on
-M6. The ``fp_`` and ``res_`` pins are on the north edge, and the ``blkreq_``,
+M6. Straps over the memories are 0.408 um wide at a 1.8 um pitch, because a
+tag macro draws its current over eight M4 rails and only two M6 straps cross
+it. The ``fp_`` and ``res_`` pins are on the north edge, and the ``blkreq_``,
 ``blk_``, ``inval_`` and scan pins on the south edge.
+
+10.3 Outline at RTL freeze
+--------------------------
+
+The RTL is frozen at the commit that declares it in the README. The outline
+is derived from the synthesized netlists of that RTL, with utilization taken
+as cell and macro area over core area, as listed below (floorplans of both
+levels at the freeze).
+
+=====================  ==================  ==================================================
+Item                   Size                Derivation
+=====================  ==================  ==================================================
+Slice core area        20,177.6 um2        (7,348.2 um2 of cells + 5,969.0 um2 of 12
+                                           macros) / 0.66
+Slice core height      185.49 um           memory column: 2 x 2.0 um halos, 4 x 42.0 um
+                                           data macros, 6.0 um tag macro, 3 x 0.48 um gaps
+                                           (185.44 um), rounded up to 687 rows of 0.27 um
+Slice core width       108.81 um           20,177.6 / 185.49 = 108.78 um, rounded up to
+                                           2,015 sites of 0.054 um
+Slice die              110.97 x 187.65 um  core with 1.08 um margins (65.98% utilization)
+Top core width         473.688 um          4 slices of 110.97 um and 3 channels of
+                                           9.936 um
+North band             34.83 um            8,242.3 um2 of north-band cells at 50% over the
+                                           core width (34.80 um), rounded up to rows
+South band             65.34 um            42.0 um macros, 2 x 2.0 um halos and a strip of
+                                           19.17 um for 2,258.2 um2 of south-band cells at
+                                           25%, rounded up to rows
+Top core height        287.82 um           north band, slice die height, south band
+Top die                475.848 x 289.98 um core with 1.08 um margins (1.64 : 1)
+=====================  ==================  ==================================================
+
+The die is 1.64 : 1 rather than the plan's 2 : 1, because the slice came out
+taller (187.65 um against 194 um planned, but at 111 um wide against 124 um)
+and the bands together take 100 um of height.
 
 11 Size
 =======
