@@ -31,8 +31,8 @@ CLOCKS_tmu_slice := tex_clk
 CLOCKS_tmu_top   := tex_clk,fab_clk,apb_clk
 
 # Last netlist of each level for the equivalence check
-EQUIV_NETLIST_tmu_slice ?= build/tmu_slice/5_eco.v
-EQUIV_NETLIST_tmu_top   ?= build/tmu_top/5_eco.v
+EQUIV_NETLIST_tmu_slice ?= build/tmu_slice/final.v
+EQUIV_NETLIST_tmu_top   ?= build/tmu_top/final.v
 
 # ----------------------------------------------------------------------------
 # Kit
@@ -66,7 +66,7 @@ synth: tools-check kit $(foreach level,$(LEVELS),build/$(level)/synth.v)
 
 synth-tmu_slice synth-tmu_top: synth-%: tools-check kit build/%/synth.v
 
-eqcheck: tools-check $(addprefix eqcheck-,$(LEVELS))
+equiv: tools-check $(addprefix equiv-,$(LEVELS))
 
 # ----------------------------------------------------------------------------
 # Layout (rules in flow/flow.mk)
@@ -102,11 +102,38 @@ design-bench-%:
 model:
 	sh model/run.sh build/model
 
-# The layout to GDS comes from flow/flow.mk
+COVERAGE_DIR ?= build/coverage
+
+coverage:
+	THREADS=$(THREADS) sh tests/coverage.sh $(COVERAGE_DIR)
+
+# Every level from a clean checkout to GDS, the sign-off command on each, one
+# at a time, and the project's own checks of what the command leaves out
+SIGNOFF_CHECKS := scan-shift xcheck flat-timing level-targets check-floorplan cell-counts check-256x128
+
 signoff:
-	$(MAKE) synth gds
+	$(MAKE) synth gds slice-views
+	$(MAKE) equiv
 	signoff run signoff/tmu_slice.toml
 	signoff run signoff/tmu_top.toml
+	$(MAKE) -k $(SIGNOFF_CHECKS)
+
+scan-shift: build/tmu_slice/final.v build/tmu_top/final.v
+	sh tests/scan_shift.sh tmu_slice build/tmu_slice/final.v build/tmu_slice/scan_chains.txt
+	sh tests/scan_shift.sh tmu_top build/tmu_top/final.v build/tmu_top/scan_chains.txt \
+	  build/tmu_slice/final.v build/tmu_slice/scan_chains.txt
+
+xcheck:
+	sh tests/xcheck.sh
+
+flat-timing: build/tmu_slice/final.spef build/tmu_top/final.spef
+	bash scripts/flat_timing.sh --out build/flat build/tmu_top build/tmu_slice
+
+level-targets:
+	python3 scripts/level_targets.py build/signoff/tmu_slice/report.json build/signoff/tmu_top/report.json
+
+cell-counts: build/tmu_slice/final.v build/tmu_top/final.v
+	sh scripts/cell_counts.sh build/tmu_slice/final.v build/tmu_top/final.v
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -114,12 +141,17 @@ signoff:
 
 # Every step runs through ci_step.sh, which records its status and returns 0,
 # so one failure stops only the steps that need its files. The summary then
-# judges each status against signoff/pending. Run with -j4: each job takes at
-# most four threads.
+# judges each status against signoff/pending. Run with -j4: layout steps take
+# eight threads, the rest one to four.
 CI_STEP  := sh scripts/ci_step.sh
-CI_STEPS := $(foreach level,$(LEVELS),signoff_$(level) early_$(level) eqcheck_$(level) \
-              floorplan_$(level) place_$(level)_wns place_$(level)_hold) \
-            cell_counts no_256x128 bank_map ref_selftest xcheck
+CI_STEPS := $(foreach level,$(LEVELS),signoff_$(level) early_$(level) layout_$(level) equiv_$(level) \
+              floorplan_$(level) place_$(level)_wns place_$(level)_hold \
+              route_$(level)_wns route_$(level)_hold route_$(level)_drc) \
+            scan_shift cell_counts no_256x128 bank_map ref_selftest xcheck
+
+# Constraints and exceptions are judged on the placed layout, macros,
+# supplies and routes on the routed one, which needs no GDS
+LAYOUT_CHECKS := macros,grid,routing
 
 test: tools-check
 	@rm -rf build/ci
@@ -129,13 +161,17 @@ test: tools-check
 ci-steps: $(addprefix ci-,$(CI_STEPS))
 
 ci-signoff_%:
-	@$(CI_STEP) signoff_$* signoff run signoff/$*.toml --only lock,design,bench,mutants
+	@$(CI_STEP) signoff_$* signoff run signoff/$*.toml --only lock,design,bench,mutants,coverage \
+	  --out build/ci/signoff_$*
 
 ci-early_%: build/%/5_eco.odb
 	@$(CI_STEP) early_$* signoff run signoff/$*.toml --early build/$*/5_eco.def
 
-ci-eqcheck_%: build/%/synth.v build/%/5_eco.odb
-	@$(CI_STEP) eqcheck_$* $(call equiv_run,$*)
+ci-layout_%: build/%/final.odb
+	@$(CI_STEP) layout_$* signoff run signoff/$*.toml --only $(LAYOUT_CHECKS) --out build/ci/layout_$*
+
+ci-equiv_%: build/%/synth.v build/%/final.odb
+	@$(CI_STEP) equiv_$* $(call equiv_run,$*)
 
 ci-floorplan_%: build/%/5_eco.odb
 	@$(CI_STEP) floorplan_$* sh scripts/check_floorplan.sh $* $(CHECKED_STAGES)
@@ -146,10 +182,22 @@ ci-place_%_wns: build/%/5_eco.odb
 ci-place_%_hold: build/%/5_eco.odb
 	@$(CI_STEP) place_$*_hold sh scripts/slack_figure.sh build/$*/reports/5_eco.timing.rpt hold_wns_ps
 
-ci-cell_counts: build/tmu_slice/synth.v build/tmu_top/synth.v
-	@$(CI_STEP) cell_counts sh scripts/cell_counts.sh build/tmu_slice/synth.v build/tmu_top/synth.v
+ci-route_%_wns: build/%/final.odb
+	@$(CI_STEP) route_$*_wns sh scripts/slack_figure.sh build/$*/reports/final.timing.rpt setup_wns_ps
 
-ci-no_256x128: kit build/tmu_slice/5_eco.odb build/tmu_top/5_eco.odb
+ci-route_%_hold: build/%/final.odb
+	@$(CI_STEP) route_$*_hold sh scripts/slack_figure.sh build/$*/reports/final.timing.rpt hold_wns_ps
+
+ci-route_%_drc: build/%/final.odb
+	@$(CI_STEP) route_$*_drc sh scripts/route_figure.sh build/$*/reports/8_eco.route.rpt drc_violations
+
+ci-scan_shift: build/tmu_slice/final.odb build/tmu_top/final.odb
+	@$(CI_STEP) scan_shift $(MAKE) --no-print-directory scan-shift
+
+ci-cell_counts: build/tmu_slice/final.odb build/tmu_top/final.odb
+	@$(CI_STEP) cell_counts sh scripts/cell_counts.sh build/tmu_slice/final.v build/tmu_top/final.v
+
+ci-no_256x128: kit build/tmu_slice/final.odb build/tmu_top/final.odb
 	@$(CI_STEP) no_256x128 sh scripts/check_no_256x128.sh $(KIT_DIR) build/tmu_slice build/tmu_top
 
 ci-bank_map:
@@ -161,6 +209,7 @@ ci-ref_selftest:
 ci-xcheck:
 	@$(CI_STEP) xcheck sh tests/xcheck.sh
 
-.PHONY: model kit kit-force check-256x128 synth synth-tmu_slice synth-tmu_top eqcheck early \
+.PHONY: model kit kit-force check-256x128 synth synth-tmu_slice synth-tmu_top equiv early coverage \
+        scan-shift xcheck flat-timing level-targets cell-counts \
         design-bench signoff test ci-steps
 kit-force:

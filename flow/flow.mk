@@ -43,7 +43,7 @@ define stage_rules
 $(call sum_rule,$(1),$(2),$(3),$(4),$(5))
 
 $(1)/$(2).odb: $(1)/$(2).sum $(6)
-	@$(MAKE) --no-print-directory -f $(FLOW_DIR)/stage.mk LEVEL=$(4) STAGE=$(2) SCRIPT=$(3) \
+	@$(MAKE) --no-print-directory -f $(FLOW_DIR)/stage.mk NUM_CORES=$(NUM_CORES) LEVEL=$(4) STAGE=$(2) SCRIPT=$(3) \
 	  NETLIST=$($(4)_NETLIST) SDC_FILE=$($(4)_SDC)
 
 $(1)/$(2).def $(1)/$(2).v: $(1)/$(2).odb ;
@@ -68,12 +68,15 @@ $(1)-cts: build/$(1)/6_cts.odb
 $(1)-route: build/$(1)/7_route.odb
 $(1)-final: build/$(1)/final.odb
 
-$(1)-images: build/$(1)/4_place.odb
-	@QT_QPA_PLATFORM=offscreen $(MAKE) --no-print-directory -f $(FLOW_DIR)/stage.mk \
-	  LEVEL=$(1) STAGE=image SCRIPT=image PNR=$(DRAW) NETLIST= SDC_FILE= \
-	  IMAGE_DIR=build/$(1) IMAGE_WIDTH=$(IMAGE_RENDER)
-	@mkdir -p $(IMAGE_DIR)
-	@convert build/$(1)/$(1)_placed.png -resize $(IMAGE_WIDTH)x -colors 32 $(IMAGE_DIR)/$(1)_placed.png
+$(1)-images: build/$(1)/4_place.odb build/$(1)/final.odb
+	@for view in 4_place:placed final:routed; do \
+	  QT_QPA_PLATFORM=offscreen $(MAKE) --no-print-directory -f $(FLOW_DIR)/stage.mk NUM_CORES=$(NUM_CORES) \
+	    LEVEL=$(1) STAGE=image SCRIPT=image PNR=$(DRAW) NETLIST= SDC_FILE= \
+	    IMAGE_DIR=build/$(1) IMAGE_WIDTH=$(IMAGE_RENDER) \
+	    IMAGE_STAGE=$$$${view%:*} IMAGE_NAME=$$$${view#*:} || exit 1; \
+	  mkdir -p $(IMAGE_DIR); \
+	  convert build/$(1)/$(1)_$$$${view#*:}.png -resize $(IMAGE_WIDTH)x -colors 32 $(IMAGE_DIR)/$(1)_$$$${view#*:}.png; \
+	done
 
 .PHONY: $(1)-floorplan $(1)-place $(1)-eco $(1)-cts $(1)-route $(1)-final $(1)-images
 endef
@@ -94,7 +97,7 @@ $(eval $(call sum_rule,build/tmu_slice,views,abstract,tmu_slice,constraints/tmu_
 
 $(SLICE_VIEWS) &: build/tmu_slice/views.sum build/tmu_slice/final.odb
 	@for corner in $(VIEW_CORNERS); do \
-	  $(MAKE) --no-print-directory -f $(FLOW_DIR)/stage.mk LEVEL=tmu_slice STAGE=views_$$corner \
+	  $(MAKE) --no-print-directory -f $(FLOW_DIR)/stage.mk NUM_CORES=$(NUM_CORES) LEVEL=tmu_slice STAGE=views_$$corner \
 	    SCRIPT=abstract NETLIST=$(tmu_slice_NETLIST) SDC_FILE=$(tmu_slice_SDC) \
 	    VIEW_CORNER=$$corner || exit 1; \
 	done
