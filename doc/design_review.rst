@@ -127,7 +127,9 @@ testbench (``+test=NAME``), the Murphi models, or project scripts.
      - The top's power counts each slice instance with its own sign-off run's
        power, and the project's IR script checks that the top's total
        includes all four slices.
-     - Not run yet: the top has not reached sign-off
+     - The top's sign-off run counts each slice with the 86.61 mW of its own
+       run (464.8 mW in all); its drop fails the 2.0% share (run record
+       signoff_tmu_top)
    * - R14
      - No per-face permutation serves both face size 4 and larger faces, and
        corners were left out of the rate goal.

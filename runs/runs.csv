@@ -31,3 +31,14 @@ top_region_all_seeded,tmu_top,5_eco,-764.1,-476798.9,12.4,,not routed,,,top_nort
 top_region_bank_regs,tmu_top,5_eco,-178.3,-7943.9,14.4,,not routed,,,top_north_region.rst
 top_reset_copies,tmu_top,5_eco,-34.3,-108.5,-7.0,0.0983,not routed,13759.6,80.78,top_north_region.rst
 top_hold_repair,tmu_top,5_eco,-32.0,-100.1,1.9,0.0983,not routed,13760.3,80.78,top_north_region.rst
+slice_rvt_tree,tmu_slice,final,-15.4,-82.1,6.7,,6,,,slice_route.rst
+slice_lvt_tree,tmu_slice,final,-8.9,,4.9,,6,,,slice_route.rst
+slice_margin_gap,tmu_slice,final,-55.3,,8.2,,0,,,slice_route.rst
+slice_restructuring,tmu_slice,final,1.1,0.0,8.2,,0,,,slice_route.rst
+slice_leaf_grid,tmu_slice,final,3.5,0.0,5.5,,0,9221.8,65.98,slice_route.rst
+top_region_at_tree,tmu_top,6_cts (failed RSZ-0060),,,,,,,,top_route.rst
+top_middle_row,tmu_top,7_route (failed GRT-0232),-563.5,,-251.1,,,,,top_route.rst
+top_groups_under_slices,tmu_top,final,-60.1,,6.9,,4,,,top_route.rst
+top_groups_in_pairs,tmu_top,8_eco (failed RCX-0577),-328.1,,-113.1,,,,,top_route.rst
+top_pair_gap,tmu_top,8_eco (failed RCX-0577),-158.8,,-50.0,,,,,top_route.rst
+top_full_reroute,tmu_top,final,-39.0,,7.6,,0,,,top_route.rst
