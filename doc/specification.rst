@@ -388,7 +388,8 @@ it. The ``fp_`` and ``res_`` pins are on the north edge, and the ``blkreq_``,
 10.3 Outline at RTL freeze
 --------------------------
 
-The RTL is frozen at the commit that declares it in the README. The outline
+The RTL is frozen at its state of commit d9ee51f. From there on an RTL
+change needs a reason from a report, a review or a failing test. The outline
 is derived from the synthesized netlists of that RTL, with utilization taken
 as cell and macro area over core area, as listed below (floorplans of both
 levels at the freeze).
