@@ -77,8 +77,9 @@ set_clock_latency 0 [all_clocks]
 # Synthesis leaves them untimed, and layout and sign-off keep the bound.
 set_false_path -from [get_ports *_rst_n]
 
-# Instantiated clock gates stay, also those whose enable is constant
-set gates [get_cells -hierarchical -quiet *u_icg]
+# Instantiated clock gates stay, also those whose enable is constant, and so
+# do the reset bypass cells, so that no consensus term is built around them
+set gates [get_cells -hierarchical -quiet {*u_icg *u_bypass *u_bypass_select}]
 if {[llength $gates] > 0} {
   set_dont_touch $gates
 }

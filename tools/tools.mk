@@ -8,6 +8,10 @@ EQUIV_TOOL   := eqcheck
 LAYOUT_TOOL  := laypnr
 SIM_TOOL     := poppy
 
+# laypnr can take an ECO round back, wires and all, which the top's rounds
+# use when this file is given
+LAYOUT_HOOKS_tmu_top := tools/hooks/layout.tcl
+
 # ----------------------------------------------------------------------------
 # Tool check
 # ----------------------------------------------------------------------------
