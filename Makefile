@@ -19,11 +19,12 @@ export FLOW_HOME ?= /opt/orfs/flow
 # ----------------------------------------------------------------------------
 
 # Packages come first, the common one ahead of the others. Synthesis reads the
-# kit's clock gate cell in place of the behavioural one, which the checks
-# compare against.
+# kit's clock gate and reset bypass cells in place of the behavioural ones,
+# which the checks compare against.
 RTL_PACKAGES := rtl/tmu_pkg.sv $(filter-out rtl/tmu_pkg.sv,$(sort $(wildcard rtl/*_pkg.sv)))
 RTL_FILES    := $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(sort $(wildcard rtl/*.sv)))
-SYNTH_FILES := $(filter-out rtl/tmu_clock_gate.sv,$(RTL_FILES)) flow/cells/tmu_clock_gate.sv
+SYNTH_CELLS := tmu_clock_gate.sv tmu_reset_mux.sv
+SYNTH_FILES := $(filter-out $(addprefix rtl/,$(SYNTH_CELLS)),$(RTL_FILES)) $(addprefix flow/cells/,$(SYNTH_CELLS))
 
 SYNTH_BLACKBOX_tmu_top := tmu_slice
 
@@ -176,8 +177,10 @@ ci-equiv_%: build/%/synth.v build/%/final.odb
 ci-floorplan_%: build/%/5_eco.odb
 	@$(CI_STEP) floorplan_$* sh scripts/check_floorplan.sh $* $(CHECKED_STAGES)
 
+# The placed levels are held to 5% of the tex_clk period with ideal clocks,
+# the routed ones to zero.
 ci-place_%_wns: build/%/5_eco.odb
-	@$(CI_STEP) place_$*_wns sh scripts/slack_figure.sh build/$*/reports/5_eco.timing.rpt setup_wns_ps
+	@$(CI_STEP) place_$*_wns sh scripts/slack_figure.sh build/$*/reports/5_eco.timing.rpt setup_wns_ps -35.7
 
 ci-place_%_hold: build/%/5_eco.odb
 	@$(CI_STEP) place_$*_hold sh scripts/slack_figure.sh build/$*/reports/5_eco.timing.rpt hold_wns_ps

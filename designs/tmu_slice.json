@@ -49,6 +49,7 @@
       "rtl/tmu_remap.sv",
       "rtl/tmu_remap_texel.sv",
       "rtl/tmu_req_stage.sv",
+      "rtl/tmu_reset_mux.sv",
       "rtl/tmu_rsp_join.sv",
       "rtl/tmu_sram_256x32.sv",
       "rtl/tmu_sync.sv",

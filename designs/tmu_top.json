@@ -25,6 +25,7 @@
     "rtl/tmu_remap.sv",
     "rtl/tmu_remap_texel.sv",
     "rtl/tmu_req_stage.sv",
+    "rtl/tmu_reset_mux.sv",
     "rtl/tmu_reset_sync.sv",
     "rtl/tmu_rsp_join.sv",
     "rtl/tmu_skid.sv",

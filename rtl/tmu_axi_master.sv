@@ -178,8 +178,11 @@ module tmu_axi_master (
       rready_q <= 1'b1;
   end
 
+  // The beat register takes rready_q, not the port, so that the raw reset
+  // reaches no register. The two differ only in the first cycle of a reset,
+  // which clears the beat register.
   assign axi_rready = rready_q & rst_n_async;
-  assign beat_take  = axi_rvalid & axi_rready;
+  assign beat_take  = axi_rvalid & rready_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n)

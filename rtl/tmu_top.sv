@@ -102,8 +102,19 @@ module tmu_top (
     end
   end
 
-  assign tex_rst_n_north = test_mode ? tex_rst_n : tex_reset_north;
-  assign tex_rst_n_south = test_mode ? tex_rst_n : tex_reset_south;
+  tmu_reset_mux u_north_bypass (
+    .test_mode   (test_mode),
+    .rst_n_async (tex_rst_n),
+    .rst_n_sync  (tex_reset_north),
+    .rst_n       (tex_rst_n_north)
+  );
+
+  tmu_reset_mux u_south_bypass (
+    .test_mode   (test_mode),
+    .rst_n_async (tex_rst_n),
+    .rst_n_sync  (tex_reset_south),
+    .rst_n       (tex_rst_n_south)
+  );
 
   tmu_reset_sync u_fab_reset_sync (
     .clk         (fab_clk),
