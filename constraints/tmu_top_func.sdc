@@ -107,7 +107,10 @@ set_false_path -hold -from [get_clocks tex_clk] -to [get_clocks apb_clk]
 # ----------------------------------------------------------------------------
 
 # Chains 0 to 43 shift on tex_clk, 44 on fab_clk and 45 on apb_clk. They are
-# idle here but stay timed, at half the period of their clock.
+# idle here but stay timed, at half the period of their clock. The tex_clk
+# chain ports keep a quarter period outside: chains 0 to 31 pass through a
+# slice, which times its own chain ports at half the period, and cross the
+# south band to their ports.
 set tex_chains {}
 for {set chain 0} {$chain < 44} {incr chain} {
   lappend tex_chains $chain
@@ -115,9 +118,9 @@ for {set chain 0} {$chain < 44} {incr chain} {
 
 set inputs  [get_ports [lmap chain $tex_chains {string cat scan_in\[ $chain \]}]]
 set outputs [get_ports [lmap chain $tex_chains {string cat scan_out\[ $chain \]}]]
-set_input_delay  {*}$tex -max 357 $inputs
+set_input_delay  {*}$tex -max 178.5 $inputs
 set_input_delay  {*}$tex -min 0   $inputs
-set_output_delay {*}$tex -max 357 $outputs
+set_output_delay {*}$tex -max 178.5 $outputs
 set_output_delay {*}$tex -min 0   $outputs
 
 set_input_delay  {*}$fab -max 714 [get_ports {scan_in[44]}]

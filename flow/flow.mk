@@ -44,7 +44,7 @@ $(call sum_rule,$(1),$(2),$(3),$(4),$(5))
 
 $(1)/$(2).odb: $(1)/$(2).sum $(6)
 	@$(MAKE) --no-print-directory -f $(FLOW_DIR)/stage.mk NUM_CORES=$(NUM_CORES) LEVEL=$(4) STAGE=$(2) SCRIPT=$(3) \
-	  NETLIST=$($(4)_NETLIST) SDC_FILE=$($(4)_SDC)
+	  NETLIST=$($(4)_NETLIST) SDC_FILE=$($(4)_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS_$(4))
 
 $(1)/$(2).def $(1)/$(2).v: $(1)/$(2).odb ;
 endef
@@ -57,7 +57,7 @@ $(call stage_rules,build/$(1),4_place,place,$(1),$(FLOW_DIR)/$(1)/clock.tcl,buil
 $(call stage_rules,build/$(1),5_eco,eco,$(1),$(FLOW_DIR)/$(1)/eco.tcl,build/$(1)/4_place.odb)
 $(call stage_rules,build/$(1),6_cts,cts,$(1),$(FLOW_DIR)/$(1)/clock.tcl $(CTS_INPUTS_$(1)),build/$(1)/5_eco.odb $(CTS_INPUTS_$(1)))
 $(call stage_rules,build/$(1),7_route,route,$(1),$(FLOW_DIR)/$(1)/clock.tcl,build/$(1)/6_cts.odb)
-$(call stage_rules,build/$(1),8_eco,route_eco,$(1),$(FLOW_DIR)/$(1)/clock.tcl $(FLOW_DIR)/$(1)/route_eco.tcl,build/$(1)/7_route.odb)
+$(call stage_rules,build/$(1),8_eco,route_eco,$(1),$(FLOW_DIR)/$(1)/clock.tcl $(FLOW_DIR)/$(1)/route_eco.tcl $(LAYOUT_HOOKS_$(1)),build/$(1)/7_route.odb)
 $(call stage_rules,build/$(1),final,final,$(1),,build/$(1)/8_eco.odb)
 build/$(1)/final.spef: build/$(1)/final.odb ;
 

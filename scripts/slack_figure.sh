@@ -4,12 +4,14 @@
 # Prints one slack figure of a timing report
 # ============================================================================
 
-# Words: report, figure name. Fails when the figure is missing or negative.
+# Words: report, figure name and, if given, the least slack that passes
+# (0 ps by default). Fails when the figure is missing or below it.
 
 set -u
 
 report=$1
 figure=$2
+least=${3:-0}
 
 if [ ! -f "$report" ]; then
   echo "slack_figure: $report is missing"
@@ -22,5 +24,5 @@ if [ -z "$value" ]; then
   exit 1
 fi
 
-echo "$figure $value ps ($report)"
-awk -v value="$value" 'BEGIN { exit !(value >= 0) }'
+echo "$figure $value ps ($report), at least $least ps"
+awk -v value="$value" -v least="$least" 'BEGIN { exit !(value >= least) }'

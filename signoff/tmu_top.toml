@@ -31,13 +31,14 @@ sdc  = ["constraints/tmu_top_shift.sdc"]
 # Port budgets
 # ----------------------------------------------------------------------------
 
-# Scan ports are idle in functional mode and get half the period of their
-# chain's clock.
+# Scan ports are idle in functional mode. Outside the top they keep a quarter
+# of the period of their chain's clock, because the slices' chains, which
+# pass through their ports, already take half the period inside the slice.
 [[timing.port]]
 name       = ["scan_in*", "scan_out*"]
 modes      = ["func"]
-input_pct  = [0.0, 50.0]
-output_pct = [0.0, 50.0]
+input_pct  = [0.0, 25.0]
+output_pct = [0.0, 25.0]
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -107,9 +108,36 @@ names  = ["axi_arlen", "axi_arsize", "axi_arburst", "axi_arlock", "axi_arcache",
 reason = "every read is one 16-byte INCR beat with fixed attributes"
 
 [[allow]]
+what   = "constant_output"
+names  = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]"]
+reason = "every read fetches one 16-byte block, so the address is 16-byte aligned"
+
+[[allow]]
 what   = "unread_input"
 names  = ["apb_pprot"]
 reason = "protection attributes are ignored by the register file"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "the registers are 32-bit words, so the byte offset in a word is ignored"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_rlast"]
+reason = "every read is a single beat, so the beat that ends a burst is known without it"
+
+[[allow]]
+what   = "unread_input"
+names  = ["req_sample[50]", "req_sample[51]", "req_sample[52]", "req_sample[53]", "req_sample[54]", "req_sample[55]", "req_sample[56]",
+          "req_sample[57]", "req_sample[58]", "req_sample[59]", "req_sample[60]", "req_sample[61]", "req_sample[62]", "req_sample[63]",
+          "req_sample[114]", "req_sample[115]", "req_sample[116]", "req_sample[117]", "req_sample[118]", "req_sample[119]", "req_sample[120]",
+          "req_sample[121]", "req_sample[122]", "req_sample[123]", "req_sample[124]", "req_sample[125]", "req_sample[126]", "req_sample[127]",
+          "req_sample[178]", "req_sample[179]", "req_sample[180]", "req_sample[181]", "req_sample[182]", "req_sample[183]", "req_sample[184]",
+          "req_sample[185]", "req_sample[186]", "req_sample[187]", "req_sample[188]", "req_sample[189]", "req_sample[190]", "req_sample[191]",
+          "req_sample[242]", "req_sample[243]", "req_sample[244]", "req_sample[245]", "req_sample[246]", "req_sample[247]", "req_sample[248]",
+          "req_sample[249]", "req_sample[250]", "req_sample[251]", "req_sample[252]", "req_sample[253]", "req_sample[254]", "req_sample[255]"]
+reason = "bits 63 to 50 of each lane's sample are reserved and ignored"
 
 # The slice is a hardened level with its own mutant draw, so the top's draw
 # stays in the top's own logic.

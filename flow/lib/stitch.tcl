@@ -44,6 +44,31 @@ proc order_chains {flops count} {
   return $chains
 }
 
+# Moves the flop nearest to the chain's output port to the end of the chain.
+# At the top, a stripe's lowest flop could still be a north band register,
+# whose path to its port on the south edge then missed the half period.
+proc end_at_port {chain port_name} {
+  set port [[block] findBTerm $port_name]
+  lassign [centre_of_box [[lindex [$port getBPins] 0] getBBox]] port_x port_y
+  set best 0
+  set best_distance -1
+  set position 0
+  foreach flop $chain {
+    lassign [centre $flop] x y
+    set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best $position
+      set best_distance $distance
+    }
+    incr position
+  }
+  return [concat [lreplace $chain $best $best] [list [lindex $chain $best]]]
+}
+
+proc centre_of_box {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 # ----------------------------------------------------------------------------
 # Stitching
 # ----------------------------------------------------------------------------
@@ -90,6 +115,9 @@ foreach domain $::env(SCAN_DOMAINS) {
   }
   set index $first
   foreach chain [order_chains $flops $count] {
+    if {[info exists ::env(SCAN_END_AT_PORT)] && $::env(SCAN_END_AT_PORT)} {
+      set chain [end_at_port $chain "scan_out\[$index\]"]
+    }
     stitch_chain $chain $index
     puts [format "scan: chain %2d on %-8s %5d flops" $index $clock_name [llength $chain]]
     foreach flop $chain {

@@ -27,6 +27,9 @@ export PLACE_SITE             = asap7sc7p5t
 export MACRO_ROWS_HALO_X      = 2.0
 export MACRO_ROWS_HALO_Y      = 2.0
 export MACRO_PAIR_GAP         = 0.216
+export BANK_REGION_MARGIN     = 20
+export BANK_REGION_EXCLUDE    = \.blk_data\W
+export PIN_BUFFER_CELL        = BUFx4_ASAP7_75t_SL
 export HOLD_BUF_CELL          = BUFx2_ASAP7_75t_R
 export HOLD_BUFFERS_PER_INPUT = 3
 export HOLD_STRIP_FILL        = 50
@@ -44,6 +47,7 @@ export SUPPLY_PIN_LAYER       = M9
 export SCAN_EXCLUDE           = \.stage[12]\W
 export SCAN_DOMAINS           = tex_clk:32:12 fab_clk:44:1 apb_clk:45:1
 export SCAN_MAX_LENGTH        = 1600
+export SCAN_END_AT_PORT       = 1
 
 # ----------------------------------------------------------------------------
 # Placement

@@ -3,6 +3,14 @@
 # Setup and hold repair round on the placed top
 # ============================================================================
 
+# The chain ports get their buffers once the chains are stitched
+buffer_port_pins [buffered_ports 1]
+
+# Buffers of every net planned again from the placement, since those that
+# placement left on the long block buses and reset nets were chains of small
+# buffers
+repair_design -pre_placement
+
 # Sizing and buffering only, so the netlist keeps its logic for equivalence
 repair_timing -setup -skip_pin_swap -skip_gate_cloning -max_passes 10
 

@@ -290,6 +290,96 @@ foreach inst $memories {
 }
 
 # ============================================================================
+# Bank regions
+# ============================================================================
+# Each compressed bank's logic is fenced into the south band around its own
+# macros, BANK_REGION_MARGIN to each side and up to the top of the macro row.
+# Left free, the banks' registers gathered at the middle of the band, where
+# the fill unit and the AXI pins pull, and the outer banks' tag outputs ran
+# about 200 um to their compare (5 max-length buffers on bank 3's tag path).
+# The placer keeps other cells out of a region, so the band between the
+# regions and the strip of rows above them stay for the fill unit, the AXI
+# master, the APB block and the block buses.
+#
+# The group is the bank's registers and the logic that feeds them or that
+# they drive, less logic shared with another bank or with a register outside
+# the banks. The block bus data registers (BANK_REGION_EXCLUDE) stay free, so
+# that each settles between its macros and the slices. Held at the macros, a
+# bus register of an outer bank drove about 360 um of wire to the far slice,
+# and a region of their own in the middle of the strip kept the fill unit
+# out of the middle, so that global routing failed across the middle channel.
+set bank_seeds [dict create]
+set other_seeds {}
+foreach inst [concat $memories [standard_cells]] {
+  if {![is_macro $inst] && ![is_register $inst]} {
+    continue
+  }
+  set free [regexp -- $::env(BANK_REGION_EXCLUDE) [$inst getName]]
+  if {[regexp {^u_ccache\.u_cbank(\d+)\.} [$inst getName] -> bank] && !$free} {
+    dict lappend bank_seeds $bank $inst
+  } elseif {![is_macro $inst] && ($free || ![regexp -- $::env(NORTH_PATTERN) [$inst getName]])} {
+    lappend other_seeds $inst
+  }
+}
+
+set bank_region_top [expr {$core_y0 + $macro_height + 2 * $halo_y}]
+set owner [dict create]
+foreach inst $north_group {
+  dict set owner [$inst getName] north
+}
+dict for {name inst} [cone $other_seeds 0] {
+  dict set owner $name shared
+}
+dict for {bank seeds} $bank_seeds {
+  set registers {}
+  foreach inst $seeds {
+    if {![is_macro $inst]} {
+      lappend registers $inst
+    }
+  }
+  foreach cells [list [cone $seeds 0] [cone $registers 1]] {
+    dict for {name inst} $cells {
+      if {![dict exists $owner $name]} {
+        dict set owner $name $bank
+      } elseif {[dict get $owner $name] ni [list $bank north]} {
+        dict set owner $name shared
+      }
+    }
+  }
+}
+foreach bank [lsort [dict keys $bank_seeds]] {
+  set members {}
+  foreach inst [dict get $bank_seeds $bank] {
+    if {![is_macro $inst]} {
+      lappend members $inst
+    }
+  }
+  dict for {name value} $owner {
+    if {$value eq $bank} {
+      lappend members [[block] findInst $name]
+    }
+  }
+  set x0 $core_x1
+  set x1 $core_x0
+  foreach name [lindex $groups $bank] {
+    set box [[[block] findInst $name] getBBox]
+    set x0 [expr {min($x0, [microns [$box xMin]])}]
+    set x1 [expr {max($x1, [microns [$box xMax]])}]
+  }
+  set x0 [expr {max($core_x0, $x0 - $::env(BANK_REGION_MARGIN))}]
+  set x1 [expr {min($core_x1, $x1 + $::env(BANK_REGION_MARGIN))}]
+  set region [odb::dbRegion_create [block] bank$bank]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [dbu $x0] [dbu $core_y0] [dbu $x1] [dbu $bank_region_top]
+  set group [odb::dbGroup_create $region bank$bank]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  puts [format "bank %s region: %d cells (%.1f um2), x %.2f to %.2f um" \
+    $bank [llength $members] [cell_area $members] $x0 $x1]
+}
+
+# ============================================================================
 # Pins
 # ============================================================================
 # Lane i's sample and texel bits stand above slice i. Handshakes and tags sit
@@ -311,16 +401,32 @@ proc edge_span {edge x0 x1} {
 # The top's twelve tex_clk chains are stitched in stripes from west to east,
 # so chains 32 + 3i to 34 + 3i leave under slice i with the slice's own. From
 # one group at the middle, the end of a west or east chain missed the half
-# period that its port is timed at.
+# period that its port is timed at. Chain inputs stand west of the slice's
+# memory group and outputs east of it, so that no chain port lies under a
+# macro, which would keep the buffer at the pin away from it.
 set pin_pitch [expr {2 * 0.048 * 1.25}]
 for {set lane 0} {$lane < 4} {incr lane} {
   set x0 [lindex $slice_x $lane]
   set x1 [expr {$x0 + $slice_width}]
   set_io_pin_constraint -pin_names [concat [bits req_sample [expr {64 * $lane}] 64] \
     [bits rsp_texel [expr {32 * $lane}] 32]] -region [edge_span top $x0 $x1]
+  set memory_x0 $x1
+  set memory_x1 $x0
+  foreach bank [lsearch -all $bank_slices $lane] {
+    foreach name [lindex $groups $bank] {
+      set box [[[block] findInst $name] getBBox]
+      set memory_x0 [expr {min($memory_x0, [microns [$box xMin]] - $halo_x)}]
+      set memory_x1 [expr {max($memory_x1, [microns [$box xMax]] + $halo_x)}]
+    }
+  }
+  if {$memory_x0 >= $memory_x1} {
+    set memory_x0 [expr {($x0 + $x1) / 2.0}]
+    set memory_x1 $memory_x0
+  }
   set_io_pin_constraint -pin_names [concat [bits scan_in [expr {8 * $lane}] 8] \
-    [bits scan_out [expr {8 * $lane}] 8] [bits scan_in [expr {32 + 3 * $lane}] 3] \
-    [bits scan_out [expr {32 + 3 * $lane}] 3]] -region [edge_span bottom $x0 $x1]
+    [bits scan_in [expr {32 + 3 * $lane}] 3]] -region [edge_span bottom $x0 $memory_x0]
+  set_io_pin_constraint -pin_names [concat [bits scan_out [expr {8 * $lane}] 8] \
+    [bits scan_out [expr {32 + 3 * $lane}] 3]] -region [edge_span bottom $memory_x1 $x1]
 }
 
 set handshakes [concat req_valid req_ready rsp_valid rsp_ready [get_ports req_tag*] [get_ports rsp_tag*]]
@@ -347,6 +453,16 @@ place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) \
   -corner_avoidance $halo_x -exclude left:* -exclude right:*
 
 # ============================================================================
+# Port buffers
+# ============================================================================
+# Every port but the clocks, the case analysis inputs and the chain ports gets
+# a buffer at its pin, joined to the region that the pin lies in. Buffered
+# after global placement instead, the north pins' buffers were kept out of
+# the north region, and legalization moved them behind three max-length
+# buffers.
+buffer_port_pins [buffered_ports 0]
+
+# ============================================================================
 # Taps and grid
 # ============================================================================
 # The slice channels keep a row strip between their halos, so that the
@@ -362,6 +478,10 @@ tapcell \
 
 # Rails on M1 and M2 and straps on M5 and M6 feed the bands. M7 straps land
 # on the slices' M6 supply pins and the M8 and M9 mesh carries the supply.
+# Each slice draws its current through the M7 straps over it, which stand
+# at a 5.4 um pitch and 0.8 um wide there, on top of the core grid's, and
+# through M8 straps 10 um apart. With M7 at 10.8 um and M8 at 25 um the drop
+# at the slices was 3.9%, with M8 at 10 um 2.8%.
 # The M6 to M7 and M8 to M9 cut pitches keep the via arrays inside the
 # deck's cut spacing, which the grid's default arrays break.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -375,7 +495,7 @@ add_pdn_stripe  -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followp
 add_pdn_stripe  -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.4  -offset 0.300
 add_pdn_stripe  -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe  -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
-add_pdn_stripe  -grid core -layer M8 -width 1.600 -spacing 1.600 -pitch 25.0 -offset 5.0
+add_pdn_stripe  -grid core -layer M8 -width 1.600 -spacing 1.600 -pitch 10.0 -offset 5.0
 add_pdn_stripe  -grid core -layer M9 -width 1.600 -spacing 1.600 -pitch 25.0 -offset 5.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -389,6 +509,8 @@ define_pdn_grid -name memories -voltage_domains CORE -macro \
 add_pdn_connect -grid memories -layers {M4 M5}
 
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells [$slice_master getName]
+add_pdn_stripe  -grid slices -layer M7 -width 0.800 -spacing 0.800 -pitch 5.4 -offset 4.7
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid slices -layers {M7 M8}
 
 pdngen

@@ -3,21 +3,67 @@
 # ECO rounds on the routed level for what earlier repair left
 # ============================================================================
 
-# Setup and hold repair on extracted wires, one incremental routing round at
-# a time, while an end misses and a round still gains. Setup aims a few
-# picoseconds past zero, because rerouting the changed nets gives some back.
+# Setup and hold repair on extracted wires, one full routing round at a time,
+# while a round still gains. Setup aims 10 ps past zero, because rerouting the
+# changed nets gives some back. A round is judged by the worse of setup and
+# hold slack. Design repair stays out of the rounds: on the routed top it
+# buffered 4,327 nets at once, and detailed routing of the next round still
+# had over 900 violations after 13 minutes.
+proc eco_score {} {
+  return [expr {min([worst_slack -max], [worst_slack -min])}]
+}
+
+# Where the layout tool can take a round back (LAYOUT_HOOKS), a round that
+# loses is undone; otherwise it stays and ends the rounds. Without this, the
+# second round of the first routed top gave back 5.7 ps.
+set trials [expr {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""}]
+if {$trials} {
+  source $::env(LAYOUT_HOOKS)
+}
+
+# Trees evened out on extracted wires first, where the layout tool can
+# (LAYOUT_HOOKS). The south band's branches, which the placement estimate at
+# the tree put about 20 ps after the register mean, were up to 75 ps late on
+# extracted wires, against a port register skew limit of 35.7 ps.
+if {[llength [info procs even_clock_trees]]} {
+  remove_fillers
+  even_clock_trees 30
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  extract_for_timing 8_eco
+  set ::last_route 8_eco
+  report_clocks 8_eco_trees
+  puts [format "eco: trees evened out, setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
+}
+
+# Rounds go on until setup keeps 5 ps in hand, because the final stage's
+# extraction read the third round of the first such run 2.7 ps slower than
+# the round's own.
 set round 1
-set last_slack [worst_slack -max]
-while {$round <= 3 && ($last_slack < 0 || [worst_slack -min] < 0)} {
+set best [eco_score]
+while {$round <= 5 && ([worst_slack -max] < 5.0 || [worst_slack -min] < 0)} {
+  if {$trials} {
+    round_begin
+  }
+  set route_before $::last_route
   eco_round {
-    repair_timing -setup -setup_margin 5 -max_passes 5
+    repair_timing -setup -setup_margin 10 -max_passes 5
     repair_timing -hold -hold_margin 0
   }
-  set slack [worst_slack -max]
-  puts [format "eco: round %d, setup slack %.1f ps to %.1f ps" $round $last_slack $slack]
-  if {$slack <= $last_slack && $slack < 0} {
+  set score [eco_score]
+  puts [format "eco: round %d, setup %.1f ps, hold %.1f ps, worse of both %.1f ps to %.1f ps" \
+    $round [worst_slack -max] [worst_slack -min] $best $score]
+  if {$score <= $best} {
+    if {$trials} {
+      round_end 0
+      set ::last_route $route_before
+      puts [format "eco: round %d taken back, worse of both %.1f ps" $round [eco_score]]
+    }
     break
   }
-  set last_slack $slack
+  if {$trials} {
+    round_end 1
+  }
+  set best $score
   incr round
 }
