@@ -479,8 +479,8 @@ tapcell \
 # Rails on M1 and M2 and straps on M5 and M6 feed the bands. M7 straps land
 # on the slices' M6 supply pins and the M8 and M9 mesh carries the supply.
 # Each slice draws its current through the M7 straps over it, which stand
-# at a 5.4 um pitch and 0.8 um wide there, on top of the core grid's, and
-# through M8 straps 10 um apart. With M7 at 10.8 um and M8 at 25 um the drop
+# at a 3.6 um pitch there, on top of the core grid's, and through M8 straps
+# 10 um apart. Wider straps break the deck's 0.64 um limit on M7 width. With M7 at 10.8 um and M8 at 25 um the drop
 # at the slices was 3.9%, with M8 at 10 um 2.8%.
 # The M6 to M7 and M8 to M9 cut pitches keep the via arrays inside the
 # deck's cut spacing, which the grid's default arrays break.
@@ -509,7 +509,7 @@ define_pdn_grid -name memories -voltage_domains CORE -macro \
 add_pdn_connect -grid memories -layers {M4 M5}
 
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells [$slice_master getName]
-add_pdn_stripe  -grid slices -layer M7 -width 0.800 -spacing 0.800 -pitch 5.4 -offset 4.7
+add_pdn_stripe  -grid slices -layer M7 -width 0.544 -spacing 0.544 -pitch 3.6 -offset 3.8
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid slices -layers {M7 M8}
 

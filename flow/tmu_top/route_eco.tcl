@@ -38,32 +38,41 @@ if {[llength [info procs even_clock_trees]]} {
 
 # Rounds go on until setup keeps 5 ps in hand, because the final stage's
 # extraction read the third round of the first such run 2.7 ps slower than
-# the round's own.
+# the round's own. A round that loses is tried once more with a wider setup
+# margin before the rounds end.
 set round 1
+set margin 10
+set losses 0
 set best [eco_score]
-while {$round <= 5 && ([worst_slack -max] < 5.0 || [worst_slack -min] < 0)} {
+while {$round <= 6 && ([worst_slack -max] < 5.0 || [worst_slack -min] < 0)} {
   if {$trials} {
     round_begin
   }
   set route_before $::last_route
   eco_round {
-    repair_timing -setup -setup_margin 10 -max_passes 5
+    repair_timing -setup -setup_margin $::margin -max_passes 5
     repair_timing -hold -hold_margin 0
   }
   set score [eco_score]
-  puts [format "eco: round %d, setup %.1f ps, hold %.1f ps, worse of both %.1f ps to %.1f ps" \
-    $round [worst_slack -max] [worst_slack -min] $best $score]
+  puts [format "eco: round %d, setup margin %d ps, setup %.1f ps, hold %.1f ps, worse of both %.1f ps to %.1f ps" \
+    $round $margin [worst_slack -max] [worst_slack -min] $best $score]
+  incr round
   if {$score <= $best} {
-    if {$trials} {
-      round_end 0
-      set ::last_route $route_before
-      puts [format "eco: round %d taken back, worse of both %.1f ps" $round [eco_score]]
+    if {!$trials} {
+      break
     }
-    break
+    round_end 0
+    set ::last_route $route_before
+    puts [format "eco: round taken back, worse of both %.1f ps" [eco_score]]
+    incr losses
+    if {$losses > 1} {
+      break
+    }
+    set margin 25
+    continue
   }
   if {$trials} {
     round_end 1
   }
   set best $score
-  incr round
 }
