@@ -17,6 +17,7 @@ usage() {
 usage: scripts/flat_timing.sh [options] TOP_DIR BLOCK_DIR...
   --stage NAME          netlist and parasitics to time (final)
   --out DIR             results folder (/var/cache/tmu-flat)
+  --kit DIR             ASAP7 kit with lib/ and lef/ (build/kit)
   --modes "LIST"        modes (func shift)
   --corners "LIST"      corners (slow fast)
   --jobs N              sessions at once, at most 4 (4)
@@ -47,6 +48,7 @@ while [ $# -gt 0 ]; do
   case $1 in
     --stage)             stage=$2; shift 2 ;;
     --out)               out=$2; shift 2 ;;
+    --kit)               kit=$2; shift 2 ;;
     --modes)             modes=$2; shift 2 ;;
     --corners)           corners=$2; shift 2 ;;
     --jobs)              jobs=$2; shift 2 ;;
@@ -111,6 +113,7 @@ for mode in $modes; do
   need "$repository/constraints/${top_module}_$mode.sdc"
 done
 need "$repository/scripts/flat_timing.tcl"
+need "$kit/lib/NLDM"
 if [ "$missing" -ne 0 ]; then
   exit 1
 fi
@@ -178,7 +181,7 @@ for session in $sessions; do
   dir=$out/$session
   log=$dir/session.log
   code=$(cat "$dir/status" 2>/dev/null || echo missing)
-  grep -E '^(FLAT_WARNING|FLAT_ERROR|FLAT_VIOLATION)' "$log"
+  grep -E '^(FLAT_NOTE|FLAT_WARNING|FLAT_ERROR|FLAT_VIOLATION)' "$log"
   grep '^FIGURE ' "$log" >> "$summary"
 
   seconds=$(awk -F': ' '/Elapsed \(wall clock\)/ { n = split($2, t, ":"); s = 0; for (i = 1; i <= n; i++) s = s * 60 + t[i]; print s }' "$dir/resources.txt" 2>/dev/null)

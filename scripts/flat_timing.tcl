@@ -200,17 +200,61 @@ if {$parasitics} {
 # ----------------------------------------------------------------------------
 # The trees are built, so port budgets count from each clock's mean arrival.
 need_file $sdc_file
-set ::clock_tree_built 1
-set text [captured [list read_sdc $sdc_file]]
-if {[llength [warning_lines $text]]} {
-  fail "read_sdc $sdc_file: [join [warning_lines $text] {; }]"
+set stream [open $sdc_file]
+set sdc_lines [split [read -nonewline $stream] "\n"]
+close $stream
+
+# A bound -to a slice's input pin ends at a pin of the slice's timing model
+# at the top, but here that pin is hierarchical and the timer refuses it as
+# an endpoint. The session reads a copy of the SDC in which such bounds run
+# -through the pin to the registers it feeds, so the bound also covers the
+# wire inside the slice.
+set sdc_view {}
+set bounded_pins {}
+set through_bounds 0
+foreach line $sdc_lines {
+  if {[regexp {^(set_\S+\s.*)-to \[get_pins ([^]]+)\](.*)$} $line -> head pattern tail]} {
+    set pins [get_pins -quiet {*}$pattern]
+    set flags [lmap pin $pins {string is true -strict [get_property $pin is_hierarchical]}]
+    if {[llength $pins] && 0 ni $flags} {
+      set line "${head}-through \[get_pins $pattern\]$tail"
+      incr through_bounds
+      if {[string match set_max_delay* $head]} {
+        lappend bounded_pins {*}$pins
+      }
+      puts "FLAT_NOTE $mode $corner: SDC bound runs through hierarchical pins: $line"
+    }
+  }
+  lappend sdc_view $line
 }
-set_propagated_clock [all_clocks]
+figure flat_sdc_through_bounds $through_bounds
 
 # The timer stops the clock at a gate whose test enable is held at 1, which
 # leaves every gated register of shift mode without a clock. Shift mode
 # leaves scan_en free here instead, so that the shift paths are timed with
-# the functional ones, at the shift clocks.
+# the functional ones, at the shift clocks. The shift SDC gives scan_en no
+# input delay because it holds the port, so it gets the budget of the other
+# tex_clk inputs here. Without it every scan enable pin is unconstrained.
+if {$mode eq "shift"} {
+  lappend sdc_view "" \
+    "# Scan enable, free in the flat shift session" \
+    "set scan_enable_clock \[at_mean_arrival tex_clk\]" \
+    "set_input_delay {*}\$scan_enable_clock -max 1000 \[get_ports scan_en\]" \
+    "set_input_delay {*}\$scan_enable_clock -min 0    \[get_ports scan_en\]"
+}
+
+set sdc_copy $report_dir/[file tail $sdc_file]
+set stream [open $sdc_copy w]
+puts $stream [join $sdc_view "\n"]
+close $stream
+
+set ::clock_tree_built 1
+set text [captured [list read_sdc $sdc_copy]]
+if {[llength [warning_lines $text]]} {
+  fail "read_sdc $sdc_copy: [join [warning_lines $text] {; }]"
+}
+set_propagated_clock [all_clocks]
+
 if {$mode eq "shift"} {
   unset_case_analysis [get_ports scan_en]
   puts "FLAT_NOTE $mode $corner: scan_en is free, so shift and functional paths are both timed at the shift clocks"
@@ -258,6 +302,29 @@ foreach clock [all_clocks] {
   }
 }
 puts "FLAT_STEP slack [elapsed] s"
+
+# ----------------------------------------------------------------------------
+# Bounds through slice pins
+# ----------------------------------------------------------------------------
+# The worst path through each pin must end on the SDC's bound and not on a
+# clocked check only. The report lists the worst path to each endpoint
+# behind the pin.
+set bounds_report $report_dir/bounds.rpt
+close [open $bounds_report w]
+foreach pin $bounded_pins {
+  set name [get_full_name $pin]
+  set ends [find_timing_paths -path_delay max -through $pin]
+  if {![llength $ends] || ![[lindex $ends 0] is_path_delay]} {
+    fail "no bounded path through $name"
+  }
+  set end [lindex $ends 0]
+  set launch [get_full_name [[[$end path] start_path] pin]]
+  figure flat_through_bound_ns $name required [nanoseconds [$end data_required_time]] \
+    slack [nanoseconds [$end slack]] from $launch
+  report_checks -path_delay max -through $pin -group_path_count 10 \
+    -endpoint_path_count 1 -digits 1 >> $bounds_report
+}
+puts "FLAT_STEP bounds [elapsed] s"
 
 # ----------------------------------------------------------------------------
 # Constraint check
