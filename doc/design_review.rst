@@ -128,8 +128,9 @@ testbench (``+test=NAME``), the Murphi models, or project scripts.
        power, and the project's IR script checks that the top's total
        includes all four slices.
      - The top's sign-off run counts each slice with the 86.61 mW of its own
-       run (464.8 mW in all); its drop fails the 2.0% share (run record
-       signoff_tmu_top)
+       run (464.8 mW in all); with M8 straps every 10 um and M7 straps of the
+       slices' own, its drop is 1.49% on VDD and 1.74% on VSS against the
+       2.0% share (run records signoff_tmu_top and top_bank_regions)
    * - R14
      - No per-face permutation serves both face size 4 and larger faces, and
        corners were left out of the rate goal.
@@ -158,6 +159,27 @@ testbench (``+test=NAME``), the Murphi models, or project scripts.
        to the mean of the top's tex_clk registers, with the slice's mean
        insertion from its own clock report.
      - Run record top_route; the top's clock report
+   * - R17
+     - Left free, the compressed banks' logic gathers at the middle of the
+       south band, where the fill unit and the AXI pins pull, and each outer
+       bank's tag output runs about 200 um to its compare (placed top
+       -68.3 ps).
+     - high
+     - Each bank's logic is a placement region around its macro group, up
+       to the top of the macro row. The block bus registers stay free in
+       the band's strip of rows above.
+     - Run record top_bank_regions
+   * - R18
+     - Synthesis builds the band reset copies' bypass multiplexer with its
+       consensus term, and the AXI read data register takes its enable from
+       the gated rready port, so with test_mode at 0 the raw resets still
+       reach registers and the slices past the synchronizers (1,258 points
+       in the top's crossing check).
+     - high
+     - The bypass is the cell pair ``tmu_reset_mux`` (an inverter and an
+       AO22 that synthesis keeps), and the beat register takes rready's
+       register.
+     - The top's sign-off crossing check
 
 2 Model checking
 ================

@@ -250,6 +250,14 @@ APB crosses into tex_clk through a four-phase request and acknowledge
 handshake with two-stage synchronizers (``tmu_sync``). The tex side acts only
 on a complete request, so it never takes half a write.
 
+At the top, the SRAMs' clock pins leave their nets while the trees are built
+and then hang on copies of the nearest leaf buffers, each moved up the tree or
+delayed by buffers to within about 20 ps of the mean latency of the top's
+tex_clk registers. The routed ECO stage evens the trees out on extracted wires
+and takes the clock of each compressed bank's gate from one level further up
+where its registers are more than 30 ps late on the mean, because the port
+register skew limit is 5% of the period (35.7 ps).
+
 The two modes are listed below.
 
 =======  ====================================  =========  ==========
@@ -270,9 +278,16 @@ synchronizer feeds one further stage for each band of the top
 (``tex_reset_north`` and ``tex_reset_south``), cleared and bypassed like the
 synchronizer, so that the release reaches every register of a band within one
 cycle. Both copies release on the same edge, three tex_clk edges after
-tex_rst_n rises. The slices take the south copy. Every valid and ready output
+tex_rst_n rises. The slices take the south copy. The copies' test bypass
+(``tmu_reset_mux``) is built from two kit cells, an inverter and an AO22, so
+that with test_mode at 0 no path joins the raw reset to the copies' outputs.
+Synthesis otherwise built the multiplexer with its consensus term, through
+which the raw reset reached the slices and the south band's registers. Every valid and ready output
 port is gated after its register by the asynchronous reset of its domain, so no
-port takes part in a transfer from the first cycle of reset. The minimum
+port takes part in a transfer from the first cycle of reset. Inside, the AXI
+read data register takes its enable from rready's register, not from the gated
+port, so that fab_rst_n reaches no register. The two differ only in the first
+cycle of a fab_clk reset, which clears the register's valid bit. The minimum
 lengths and the effect of each reset alone are in the interface specification,
 section 7.
 
@@ -345,6 +360,22 @@ stretch of the band, and global routing overflowed there. With the groups in
 pairs under the two middle slices, the placed and routed top were slower
 than with one group under each slice (run record top_route).
 
+Each compressed bank's logic is a placement region around its own macro
+group, 20 um to each side (BANK_REGION_MARGIN), in the south band. Its
+registers, the logic that feeds them and the logic that they drive belong to
+it, except the block bus registers, which stay free so that each can stand
+between its macros and the four slices that it drives. The placer keeps other
+cells out of a region, so the regions leave the middle of the band to the
+fill unit, the AXI master and the APB block. Without them the banks' logic
+gathered at the middle, and the outer banks' tag outputs ran about 200 um to
+their compare. A region reaching across the whole band pushed the fill unit
+into the channels (run record top_bank_regions).
+
+Every signal port but the clocks, scan_en and test_mode has a BUFx4 at its
+pin, in the region that the pin lies in. Chain inputs stand west of their
+slice's memory group and chain outputs east of it, and each top chain ends at
+the flop nearest its output port.
+
 The north band is a placement region that holds the band's registers, the
 logic that feeds them and the logic that they drive up to the next register,
 slice or port. Logic that also feeds a south-band register or macro, such as
@@ -357,7 +388,24 @@ region.
 The top routes signals on M1 to M7 and carries power on M8 and M9, joined to
 the slices' M6 straps through M7. The 3% IR limit is shared as 1.0% for the
 slice and 2.0% for the top, and top IR drop is computed with feed points at a
-50 um bump pitch for each rail.
+50 um bump pitch for each rail. The grid's straps are listed below (one VDD and
+one VSS strap in each pitch).
+
+=====  ==========  ==========  ==========================================
+Layer  Width (um)  Pitch (um)  Role
+=====  ==========  ==========  ==========================================
+M1-M2  0.018       0.54        rails on the rows
+M5     0.120       5.4         band straps
+M6     0.288       5.4         band straps
+M7     0.544       10.8        over the whole core
+M7     0.544       3.6         over the slices, onto their M6 pins
+M8     1.600       10.0        mesh
+M9     1.600       25.0        mesh and supply pins
+=====  ==========  ==========  ==========================================
+
+Each slice draws 86.6 mW through the M7 straps over it. With M8 at a 25 um
+pitch and no M7 straps of the slices' own, the top's drop at slice 3 was 3.9%,
+and with M8 at 10 um 2.8% (run record top_bank_regions).
 
 10.2 Slice
 ----------
@@ -389,32 +437,36 @@ it. The ``fp_`` and ``res_`` pins are on the north edge, and the ``blkreq_``,
 --------------------------
 
 The RTL is frozen at its state of commit d9ee51f. From there on an RTL
-change needs a reason from a report, a review or a failing test. The outline
+change needs a reason from a report, a review or a failing test. The top's
+sign-off crossing check gave two: the band reset copies' bypass is now the
+cell pair ``tmu_reset_mux`` (section 7), and the AXI read data register
+takes its enable from rready's register. Neither changes a port's behaviour
+outside the first cycle of a fab_clk reset, and the outline is unchanged. The outline
 is derived from the synthesized netlists of that RTL, with utilization taken
 as cell and macro area over core area, as listed below (floorplans of both
 levels at the freeze).
 
-=====================  ==================  ==================================================
-Item                   Size                Derivation
-=====================  ==================  ==================================================
-Slice core area        20,177.6 um2        (7,348.2 um2 of cells + 5,969.0 um2 of 12
-                                           macros) / 0.66
-Slice core height      185.49 um           memory column: 2 x 2.0 um halos, 4 x 42.0 um
-                                           data macros, 6.0 um tag macro, 3 x 0.48 um gaps
-                                           (185.44 um), rounded up to 687 rows of 0.27 um
-Slice core width       108.81 um           20,177.6 / 185.49 = 108.78 um, rounded up to
-                                           2,015 sites of 0.054 um
-Slice die              110.97 x 187.65 um  core with 1.08 um margins (65.98% utilization)
-Top core width         473.688 um          4 slices of 110.97 um and 3 channels of
-                                           9.936 um
-North band             34.83 um            8,242.3 um2 of north-band cells at 50% over the
-                                           core width (34.80 um), rounded up to rows
-South band             65.34 um            42.0 um macros, 2 x 2.0 um halos and a strip of
-                                           19.17 um for 2,258.2 um2 of south-band cells at
-                                           25%, rounded up to rows
-Top core height        287.82 um           north band, slice die height, south band
-Top die                475.848 x 289.98 um core with 1.08 um margins (1.64 : 1)
-=====================  ==================  ==================================================
+=====================  ====================  ==================================================
+Item                   Size                  Derivation
+=====================  ====================  ==================================================
+Slice core area        20,177.6 um2          (7,348.2 um2 of cells + 5,969.0 um2 of 12
+                                             macros) / 0.66
+Slice core height      185.49 um             memory column: 2 x 2.0 um halos, 4 x 42.0 um
+                                             data macros, 6.0 um tag macro, 3 x 0.48 um gaps
+                                             (185.44 um), rounded up to 687 rows of 0.27 um
+Slice core width       108.81 um             20,177.6 / 185.49 = 108.78 um, rounded up to
+                                             2,015 sites of 0.054 um
+Slice die              110.97 x 187.65 um    core with 1.08 um margins (65.98% utilization)
+Top core width         473.688 um            4 slices of 110.97 um and 3 channels of
+                                             9.936 um
+North band             34.83 um              8,242.3 um2 of north-band cells at 50% over the
+                                             core width (34.80 um), rounded up to rows
+South band             65.34 um              42.0 um macros, 2 x 2.0 um halos and a strip of
+                                             19.17 um for 2,258.2 um2 of south-band cells at
+                                             25%, rounded up to rows
+Top core height        287.82 um             north band, slice die height, south band
+Top die                475.848 x 289.98 um   core with 1.08 um margins (1.64 : 1)
+=====================  ====================  ==================================================
 
 The die is 1.64 : 1 rather than the plan's 2 : 1, because the slice came out
 taller (187.65 um against 194 um planned, but at 111 um wide against 124 um)

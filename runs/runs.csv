@@ -42,3 +42,15 @@ top_groups_under_slices,tmu_top,final,-60.1,,6.9,,4,,,top_route.rst
 top_groups_in_pairs,tmu_top,8_eco (failed RCX-0577),-328.1,,-113.1,,,,,top_route.rst
 top_pair_gap,tmu_top,8_eco (failed RCX-0577),-158.8,,-50.0,,,,,top_route.rst
 top_full_reroute,tmu_top,final,-39.0,,7.6,,0,,,top_route.rst
+top_region_whole_band,tmu_top,5_eco,-758.8,,,,,,,top_bank_regions.rst
+top_regions_late_buffers,tmu_top,5_eco,-156.2,,,,,,,top_bank_regions.rst
+top_buffers_in_floorplan,tmu_top,5_eco,-94.3,,,,,,,top_bank_regions.rst
+top_buffers_planned_again,tmu_top,5_eco,-124.7,,,,,,,top_bank_regions.rst
+top_own_port_buffers,tmu_top,8_eco,-165.9,,,,,,,top_bank_regions.rst
+top_routed_repair,tmu_top,final,-289.6,,,,,,,top_bank_regions.rst
+top_no_bank_regions,tmu_top,8_eco (stopped),-107.4,,,,,,,top_bank_regions.rst
+top_bus_at_macros,tmu_top,final,-17.2,,7.0,,0,,,top_bank_regions.rst
+top_bus_in_middle,tmu_top,7_route (failed GRT-0116),-49.8,,,,,,,top_bank_regions.rst
+top_regions_below_strip,tmu_top,final,5.3,0.0,8.7,,0,,,top_bank_regions.rst
+top_slices_m7_wide,tmu_top,final,2.0,0.0,7.0,,0,,,top_bank_regions.rst
+top_final,tmu_top,final,-6.5,-19.6,8.8,,0,,,top_bank_regions.rst

@@ -2,45 +2,63 @@ Sign-off run of tmu_slice
 =========================
 
 Verdict lines of ``signoff run signoff/tmu_slice.toml --record``, copied from its
-console output (layout of the flow at commit 5d56dbe, signoff 1.6d)::
+console output (signoff 1.6d). The run was made again on the final layout of
+the top's closure (run record top_bank_regions), whose slice netlist and
+layout are those of commit 5d56dbe byte for byte, because the slice's design
+description now lists the reset bypass module among the testbench's files.
+Its figures equal those of the first run::
 
-    signoff 1.6d: tmu_slice (block, asap7); logs in /var/cache/tmu-build/signoff/tmu_slice
+    signoff 1.6d: tmu_slice (block, asap7); logs in /var/cache/tmu-exp/signoff/tmu_slice
     PASS  lock         2 of 2 items passed, 0 s
-    N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
     PASS  design       14 of 14 items passed, 1 s
     N/A   antenna      the kit has no antenna rules
-    PASS  placement    4 of 4 items passed, 30 s
-    PASS  grid         7 of 7 items passed, 37 s
-    PASS  size         2 of 2 items passed, 40 s
-    PASS  structure    6 of 6 items passed, 46 s
-    PASS  bench        11 of 11 items passed, 74 s
-    PASS  coverage     3 of 3 items passed, 100 s
-    PASS  macros       11 of 11 items passed, 106 s
-    PASS  equiv        6 of 6 items passed, 112 s
-    PASS  crossings    4 of 4 items passed, 128 s
-    PASS  electrical   13 of 13 items passed, 239 s
-    PASS  parasitics   3 of 3 items passed, 241 s
-    PASS  corners      11 of 11 items passed, 244 s
-    PASS  slack        42 of 42 items passed, 245 s
-    PASS  lvs          7 of 7 items passed, 277 s
-    PASS  routing      6 of 6 items passed, 479 s
-    PASS  mutants      2 of 2 items passed, 502 s
-    PASS  gatesim      16 of 16 items passed, 503 s
-    PASS  drc          3 of 3 items passed, 523 s
-    PASS  power        3 of 3 items passed, 676 s
-    PASS  ir           2 of 2 items passed, 739 s
-    PASS  rtl          7 of 7 items passed, 1030 s
-    PASS  constrained  19 of 19 items passed, 1065 s
-    PASS  clocks       10 of 10 items passed, 1065 s
-    PASS  exceptions   3 of 3 items passed, 1065 s
-    PASS  sdc          20 of 20 items passed, 1066 s
+    PASS  placement    4 of 4 items passed, 28 s
+    PASS  size         2 of 2 items passed, 37 s
+    PASS  grid         7 of 7 items passed, 38 s
+    PASS  structure    6 of 6 items passed, 43 s
+    PASS  bench        11 of 11 items passed, 82 s
+    PASS  coverage     3 of 3 items passed, 118 s
+    PASS  equiv        6 of 6 items passed, 145 s
+    PASS  crossings    4 of 4 items passed, 146 s
+    PASS  macros       11 of 11 items passed, 213 s
+    PASS  lvs          7 of 7 items passed, 264 s
+    PASS  parasitics   3 of 3 items passed, 277 s
+    PASS  electrical   13 of 13 items passed, 278 s
+    PASS  slack        42 of 42 items passed, 281 s
+    PASS  corners      11 of 11 items passed, 281 s
+    PASS  routing      6 of 6 items passed, 347 s
+    PASS  drc          3 of 3 items passed, 496 s
+    PASS  gatesim      16 of 16 items passed, 508 s
+    PASS  mutants      2 of 2 items passed, 557 s
+    PASS  power        3 of 3 items passed, 682 s
+    PASS  ir           2 of 2 items passed, 734 s
+    PASS  exceptions   3 of 3 items passed, 912 s
+    PASS  constrained  19 of 19 items passed, 912 s
+    PASS  clocks       10 of 10 items passed, 912 s
+    PASS  sdc          20 of 20 items passed, 913 s
+    PASS  rtl          7 of 7 items passed, 914 s
     N/A   levels       no macro is a hardened block with a gds and no netlist
     N/A   goals        no [[goal]] has a bound
     N/A   faults       no [[fault]] is listed for this run
     N/A   record       18 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS tmu_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
     
-    real	17m55.921s
-    user	132m38.163s
-    sys	3m46.390s
+    real	15m22.756s
+    user	124m57.884s
+    sys	3m31.756s
+
+The run's figures line reads::
+
+    figures: bench_hit_samples_per_cycle=4 bench_latency_interior_cycles=23 benc
+    h_latency_edge_cycles=23 bench_latency_corner_cycles=23 bench_corner_samples
+    _per_cycle=4 synth_cells=51055 die_area_um2=20824 core_area_um2=14013 cell_a
+    rea_um2=9221.8 wire_length_um=6.4895e+05 power_mw=86.61 period_ns=0.714 setu
+    p_slack_ns=0.0143 hold_slack_ns=0.004122 timed_endpoints=40177 exceptions=8 
+    excepted_endpoints=652 max_delays_ns=3.214
+
+The drc check ran the deck on a sample of the slice's windows. The top's
+run, which drew other windows, found M4.S.2 markers inside slice 2 at the
+pins of its memories, of the kind listed for the top in signoff/pending, so
+the slice has them too although its own check passed.
