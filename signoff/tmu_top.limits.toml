@@ -81,3 +81,7 @@ max = 24
 [[goal]]
 figure = "bench_max_latency_corner_cycles"
 max = 24
+
+[[goal]]
+figure = "die_area_um2"
+max = 138000
