@@ -1,36 +1,36 @@
 run,level,stage_reached,setup_wns_ps,setup_tns_ps,hold_wns_ps,placement_overflow,drc_count,cell_area_um2,utilization_pct,record
 slice_floorplan_1,tmu_slice,1_floorplan (failed MPL-0041),not reached,not reached,not reached,not reached,not reached,7278.7,not reached,slice_floorplan.rst
 slice_floorplan_2,tmu_slice,4_place (failed DPL-0033),not reached,not reached,not reached,not kept,not reached,7278.7,not kept,slice_floorplan.rst
-slice_place_1,tmu_slice,4_place,-83.3,-5108.5,-8.7,0.0985,not routed,8349.3,71.32,slice_place.rst
-slice_region_1,tmu_slice,4_place,-263.3,-22654.8,13.1,0.0987,not routed,8403.3,71.59,slice_decoder_region.rst
-slice_eco_1,tmu_slice,5_eco,1.0,0.0,-8.7,not kept,not routed,8353.7,71.34,slice_place.rst
-top_place_1,tmu_top,4_place,-1098.4,-1466883.4,13.3,0.0972,not routed,11987.3,86.80,top_place.rst
-top_eco_1,tmu_top,5_eco,-794.1,-376234.7,7.5,not kept,not routed,10768.0,85.76,top_place.rst
-top_eco_2,tmu_top,5_eco,-655.7,-495991.4,7.5,not kept,not routed,11158.2,86.09,top_place.rst
-slice_eco_2,tmu_slice,5_eco,1.0,0.0,-8.7,not kept,not routed,8353.7,71.34,slice_place.rst
+slice_place_1,tmu_slice,4_place,-83.3,-5108.5,-8.7,0.0985,not reached,8349.3,71.32,slice_place.rst
+slice_region_1,tmu_slice,4_place,-263.3,-22654.8,13.1,0.0987,not reached,8403.3,71.59,slice_decoder_region.rst
+slice_eco_1,tmu_slice,5_eco,1.0,0.0,-8.7,not kept,not reached,8353.7,71.34,slice_place.rst
+top_place_1,tmu_top,4_place,-1098.4,-1466883.4,13.3,0.0972,not reached,11987.3,86.80,top_place.rst
+top_eco_1,tmu_top,5_eco,-794.1,-376234.7,7.5,not kept,not reached,10768.0,85.76,top_place.rst
+top_eco_2,tmu_top,5_eco,-655.7,-495991.4,7.5,not kept,not reached,11158.2,86.09,top_place.rst
+slice_eco_2,tmu_slice,5_eco,1.0,0.0,-8.7,not kept,not reached,8353.7,71.34,slice_place.rst
 check_moved_pin,tmu_slice,check of 4_place with fp_valid moved south,not reached,not reached,not reached,not reached,not reached,not reached,not reached,check_floorplan.rst
-top_bands_55,tmu_top,5_eco,-737.8,-513739.7,18.0,0.0989,not routed,14065.9,89.63,top_bands.rst
-top_bands_45,tmu_top,5_eco,-1038.0,-373100.0,10.4,0.0992,not routed,14177.9,88.02,top_bands.rst
-top_bands_40,tmu_top,5_eco,-516.3,-211632.8,9.9,0.0995,not routed,12998.3,84.97,top_bands.rst
-top_bands_40_north,tmu_top,5_eco,-566.2,-105667.6,12.3,not kept,not routed,not kept,not kept,top_bands.rst
-top_bands_50_north,tmu_top,5_eco,-1118.3,-181882.1,18.8,not kept,not routed,13854.8,83.86,top_bands.rst
-slice_ports_test_mode,tmu_slice,5_eco,10.9,0.0,-8.6,0.0994,not routed,8337.8,71.30,slice_port_buffers.rst
-slice_ports_buffers,tmu_slice,5_eco,3.4,0.0,19.2,0.0994,not routed,8413.9,71.68,slice_port_buffers.rst
-slice_ports_wire_cut,tmu_slice,5_eco,19.6,0.0,19.3,0.0994,not routed,8425.7,71.74,slice_port_buffers.rst
-slice_ports_dont_touch,tmu_slice,5_eco,26.6,0.0,25.0,0.0994,not routed,8574.3,72.48,slice_port_buffers.rst
-top_repair_wire_100,tmu_top,5_eco,-1765.0,-724464.1,18.9,not kept,not routed,14711.8,84.55,top_block_request.rst
-top_repair_wire_200,tmu_top,5_eco,-708.1,-196131.2,18.8,not kept,not routed,13967.4,83.95,top_block_request.rst
-top_repair_wire_300,tmu_top,5_eco,-719.4,-175981.9,18.9,not kept,not routed,13790.1,83.81,top_block_request.rst
-top_repair_plain,tmu_top,5_eco,-503.6,-74997.9,18.7,not kept,not routed,13354.1,83.45,top_block_request.rst
-top_blkreq_wire_200,tmu_top,5_eco,-651.7,-388717.6,14.2,not kept,not routed,14166.4,84.11,top_block_request.rst
-top_blkreq_final_wire_200,tmu_top,5_eco,-471.8,-319588.9,14.1,not kept,not routed,13798.5,83.81,top_block_request.rst
-top_blkreq_1,tmu_top,5_eco,-332.6,-149162.4,14.1,0.0990,not routed,13178.1,83.31,top_block_request.rst
-top_strip_row_width,tmu_top,5_eco,-400.0,-188130.4,14.3,not kept,not routed,13018.1,76.70,top_bank_strip.rst
-top_strip_core_width,tmu_top,5_eco,-239.1,-89023.7,10.5,0.0997,not routed,12827.4,80.13,top_bank_strip.rst
-top_region_all_seeded,tmu_top,5_eco,-764.1,-476798.9,12.4,not kept,not routed,not kept,not kept,top_north_region.rst
-top_region_bank_regs,tmu_top,5_eco,-178.3,-7943.9,14.4,not kept,not routed,not kept,not kept,top_north_region.rst
-top_reset_copies,tmu_top,5_eco,-34.3,-108.5,-7.0,0.0983,not routed,13759.6,80.78,top_north_region.rst
-top_hold_repair,tmu_top,5_eco,-32.0,-100.1,1.9,0.0983,not routed,13760.3,80.78,top_north_region.rst
+top_bands_55,tmu_top,5_eco,-737.8,-513739.7,18.0,0.0989,not reached,14065.9,89.63,top_bands.rst
+top_bands_45,tmu_top,5_eco,-1038.0,-373100.0,10.4,0.0992,not reached,14177.9,88.02,top_bands.rst
+top_bands_40,tmu_top,5_eco,-516.3,-211632.8,9.9,0.0995,not reached,12998.3,84.97,top_bands.rst
+top_bands_40_north,tmu_top,5_eco,-566.2,-105667.6,12.3,not kept,not reached,not kept,not kept,top_bands.rst
+top_bands_50_north,tmu_top,5_eco,-1118.3,-181882.1,18.8,not kept,not reached,13854.8,83.86,top_bands.rst
+slice_ports_test_mode,tmu_slice,5_eco,10.9,0.0,-8.6,0.0994,not reached,8337.8,71.30,slice_port_buffers.rst
+slice_ports_buffers,tmu_slice,5_eco,3.4,0.0,19.2,0.0994,not reached,8413.9,71.68,slice_port_buffers.rst
+slice_ports_wire_cut,tmu_slice,5_eco,19.6,0.0,19.3,0.0994,not reached,8425.7,71.74,slice_port_buffers.rst
+slice_ports_dont_touch,tmu_slice,5_eco,26.6,0.0,25.0,0.0994,not reached,8574.3,72.48,slice_port_buffers.rst
+top_repair_wire_100,tmu_top,5_eco,-1765.0,-724464.1,18.9,not kept,not reached,14711.8,84.55,top_block_request.rst
+top_repair_wire_200,tmu_top,5_eco,-708.1,-196131.2,18.8,not kept,not reached,13967.4,83.95,top_block_request.rst
+top_repair_wire_300,tmu_top,5_eco,-719.4,-175981.9,18.9,not kept,not reached,13790.1,83.81,top_block_request.rst
+top_repair_plain,tmu_top,5_eco,-503.6,-74997.9,18.7,not kept,not reached,13354.1,83.45,top_block_request.rst
+top_blkreq_wire_200,tmu_top,5_eco,-651.7,-388717.6,14.2,not kept,not reached,14166.4,84.11,top_block_request.rst
+top_blkreq_final_wire_200,tmu_top,5_eco,-471.8,-319588.9,14.1,not kept,not reached,13798.5,83.81,top_block_request.rst
+top_blkreq_1,tmu_top,5_eco,-332.6,-149162.4,14.1,0.0990,not reached,13178.1,83.31,top_block_request.rst
+top_strip_row_width,tmu_top,5_eco,-400.0,-188130.4,14.3,not kept,not reached,13018.1,76.70,top_bank_strip.rst
+top_strip_core_width,tmu_top,5_eco,-239.1,-89023.7,10.5,0.0997,not reached,12827.4,80.13,top_bank_strip.rst
+top_region_all_seeded,tmu_top,5_eco,-764.1,-476798.9,12.4,not kept,not reached,not kept,not kept,top_north_region.rst
+top_region_bank_regs,tmu_top,5_eco,-178.3,-7943.9,14.4,not kept,not reached,not kept,not kept,top_north_region.rst
+top_reset_copies,tmu_top,5_eco,-34.3,-108.5,-7.0,0.0983,not reached,13759.6,80.78,top_north_region.rst
+top_hold_repair,tmu_top,5_eco,-32.0,-100.1,1.9,0.0983,not reached,13760.3,80.78,top_north_region.rst
 slice_rvt_tree,tmu_slice,final,not kept,not kept,not kept,not kept,6,not kept,not kept,slice_route.rst
 slice_lvt_tree,tmu_slice,final,-8.9,not kept,4.9,not kept,6,not kept,not kept,slice_route.rst
 slice_margin_gap,tmu_slice,final,-55.3,not kept,8.2,not kept,0,not kept,not kept,slice_route.rst
