@@ -136,6 +136,14 @@ level-targets:
 cell-counts: build/tmu_slice/final.v build/tmu_top/final.v
 	sh scripts/cell_counts.sh build/tmu_slice/final.v build/tmu_top/final.v
 
+# The bank map document from the routed DEFs, and its check on them and on
+# DEFs with one macro removed or listed twice
+bank-map-doc: build/tmu_slice/final.def build/tmu_top/final.def
+	python3 scripts/bank_map_doc.py --out doc/bank_map.rst
+
+bank-map-doc-check: build/tmu_slice/final.def build/tmu_top/final.def
+	sh tests/bank_map_doc_check.sh
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
@@ -148,7 +156,7 @@ CI_STEP  := sh scripts/ci_step.sh
 CI_STEPS := $(foreach level,$(LEVELS),signoff_$(level) early_$(level) layout_$(level) equiv_$(level) \
               floorplan_$(level) place_$(level)_wns place_$(level)_hold \
               route_$(level)_wns route_$(level)_hold route_$(level)_drc) \
-            scan_shift cell_counts no_256x128 bank_map ref_selftest xcheck
+            scan_shift cell_counts no_256x128 bank_map bank_map_doc ref_selftest xcheck
 
 # Constraints and exceptions are judged on the placed layout, macros,
 # supplies and routes on the routed one, which needs no GDS
@@ -206,6 +214,9 @@ ci-no_256x128: kit build/tmu_slice/final.odb build/tmu_top/final.odb
 ci-bank_map:
 	@$(CI_STEP) bank_map python3 scripts/bank_map.py
 
+ci-bank_map_doc: build/tmu_slice/final.def build/tmu_top/final.def
+	@$(CI_STEP) bank_map_doc python3 scripts/bank_map_doc.py --check
+
 ci-ref_selftest:
 	@$(CI_STEP) ref_selftest sh tests/ref_selftest.sh
 
@@ -213,6 +224,6 @@ ci-xcheck:
 	@$(CI_STEP) xcheck sh tests/xcheck.sh
 
 .PHONY: model kit kit-force check-256x128 synth synth-tmu_slice synth-tmu_top equiv early coverage \
-        scan-shift xcheck flat-timing level-targets cell-counts \
+        scan-shift xcheck flat-timing level-targets cell-counts bank-map-doc bank-map-doc-check \
         design-bench signoff test ci-steps
 kit-force:
