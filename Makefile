@@ -79,6 +79,7 @@ place gds check-floorplan:
 	@false
 else
 include flow/flow.mk
+include flow/handoff.mk
 endif
 
 # ----------------------------------------------------------------------------
