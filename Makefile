@@ -145,6 +145,10 @@ bank-map-doc: build/tmu_slice/final.def build/tmu_top/final.def
 bank-map-doc-check: build/tmu_slice/final.def build/tmu_top/final.def
 	sh tests/bank_map_doc_check.sh
 
+# The integration notes' tables of the routed top and of signoff/pending
+boundary-tables: build/tmu_top/final.def
+	python3 scripts/boundary_tables.py
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
@@ -225,6 +229,6 @@ ci-xcheck:
 	@$(CI_STEP) xcheck sh tests/xcheck.sh
 
 .PHONY: model kit kit-force check-256x128 synth synth-tmu_slice synth-tmu_top equiv early coverage \
-        scan-shift xcheck flat-timing level-targets cell-counts bank-map-doc bank-map-doc-check \
+        scan-shift xcheck flat-timing level-targets cell-counts bank-map-doc bank-map-doc-check boundary-tables \
         design-bench signoff test ci-steps
 kit-force:
