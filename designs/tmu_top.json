@@ -82,7 +82,7 @@
       "tb/tmu_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [

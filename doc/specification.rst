@@ -231,7 +231,10 @@ With ``DECODE_LANES`` = 2, a slice whose footprint misses blocks on two buses
 that share a lane decodes them in two passes, which adds one cycle. The
 latency run of the testbench builds requests with four distinct blocks in one
 compressed bank on one, two and three faces, which is the bound of 3 extra
-reads in every class.
+reads in every class. It also times each quad of the table above, which
+``scripts/bank_map.py --cases`` writes to ``tests/cases/worst_quads.txt``, and
+fails where the testbench counts other blocks in the busiest bank than the
+file gives.
 
 6 Clocks and modes
 ==================

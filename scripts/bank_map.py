@@ -161,6 +161,20 @@ def worst_quads(permutation, sizes):
                             worst[key] = (extra, size, face, x0, y0, step)
     return worst
 
+# The testbench reads one quad a line: faces touched, extra reads, face size,
+# face index and the footprint origin and step of the quad's 2x2 grid.
+def write_cases(path, worst):
+    with open(path, "w") as stream:
+        stream.write("# " + "=" * 76 + "\n")
+        stream.write("# worst_quads.txt\n")
+        stream.write("# Worst pixel quads by faces touched (generated)\n")
+        stream.write("# " + "=" * 76 + "\n")
+        stream.write("# Written by scripts/bank_map.py --cases from rtl/tmu_pkg.sv.\n")
+        stream.write("# faces extra size face x0 y0 step\n")
+        for faces, (extra, size, face, x0, y0, step) in worst:
+            stream.write("%d %d %d %d %d %d %d\n" % (faces, extra, size, face, x0, y0, step))
+
+
 # ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
@@ -168,6 +182,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--package", default="rtl/tmu_pkg.sv")
     parser.add_argument("--swap", help="exchange two banks of one face, e.g. 0:1:2 (a bad input)")
+    parser.add_argument("--cases", help="write the worst quads to this file for the testbench")
     arguments = parser.parse_args()
 
     permutation = read_permutation(arguments.package)
@@ -216,8 +231,11 @@ def main():
 
     print()
     print("%-6s %6s %5s %5s %4s %4s %5s" % ("faces", "extra", "size", "face", "x0", "y0", "step"))
-    for faces, (extra, size, face, x0, y0, step) in sorted(worst_quads(permutation, [4, 8, 16]).items()):
+    worst = sorted(worst_quads(permutation, [4, 8, 16]).items())
+    for faces, (extra, size, face, x0, y0, step) in worst:
         print("%-6d %6d %5d %5s %4d %4d %5d" % (faces, extra, size, FACE_NAMES[face], x0, y0, step))
+    if arguments.cases:
+        write_cases(arguments.cases, worst)
 
     print()
     print("BANK MAP %s" % ("PASS" if failures == 0 else "FAIL (%d)" % failures))

@@ -902,6 +902,76 @@ module tmu_tb;
     end
   endtask
 
+  // Quads of a case file, one a line: faces, extra reads, face size, face,
+  // origin and step of the 2x2 grid of footprint origins
+  task automatic run_quad_cases(string path);
+    int file;
+    int fields;
+    int faces;
+    int extra;
+    int size;
+    int face;
+    int x0;
+    int y0;
+    int step;
+    int descriptor;
+    int busiest;
+    int cases;
+    string line;
+    bit [3:0][63:0] quad;
+
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      report_error($sformatf("no case file %s", path));
+      return;
+    end
+    cases = 0;
+    while ($fgets(line, file)) begin
+      if (line.len() == 0 || line[0] == "#") begin
+        continue;
+      end
+      fields = $sscanf(line, "%d %d %d %d %d %d %d", faces, extra, size, face, x0, y0, step);
+      if (fields <= 0) begin
+        continue;
+      end
+      if (fields != 7) begin
+        report_error($sformatf("unread line in %s: %s", path, line));
+        continue;
+      end
+
+      descriptor = -1;
+      for (int d = 4; d >= 0; d--) begin
+        if ((1 << level_of(d)) == size) begin
+          descriptor = d;
+        end
+      end
+      if (descriptor < 0) begin
+        report_error($sformatf("no descriptor of face size %0d for a case of %s", size, path));
+        continue;
+      end
+
+      for (int lane = 0; lane < 4; lane++) begin
+        quad[lane] = sample_at(face, x0 + (lane % 2) * step, y0 + (lane / 2) * step, random_range(0, 255),
+                               random_range(0, 255), descriptor, level_of(descriptor));
+      end
+      busiest = quad_busiest(quad);
+      if (busiest != extra + 1) begin
+        report_error($sformatf("case quad on %0d faces has %0d blocks in one bank, its file gives %0d",
+                               faces, busiest, extra + 1));
+      end
+      if (compressed_conflicts(quad) != 0) begin
+        report_error($sformatf("case quad on %0d faces shares a compressed row and can't be timed", faces));
+      end
+      $display("LATENCY case quad on %0d faces at size %0d: %0d blocks in one bank", faces, size, busiest);
+      measure_quad(quad, $sformatf("case on %0d faces", faces));
+      cases++;
+    end
+    $fclose(file);
+    if (cases == 0) begin
+      report_error($sformatf("no case in %s", path));
+    end
+  endtask
+
   task automatic test_latency();
     bit [63:0] pool [$];
     bit [3:0][63:0] quad;
@@ -964,6 +1034,9 @@ module tmu_tb;
       $display("LATENCY worst three-face quad at size %0d: %0d blocks in one bank", size, busiest);
       measure_quad(quad, "three faces");
     end
+
+    // Worst quads of the bank map's enumeration
+    run_quad_cases("tests/cases/worst_quads.txt");
 
     // Random quads of each kind at every size
     for (int trial = 0; trial < 15; trial++) begin
