@@ -17,9 +17,9 @@ NOTES = """\
 .. Hand-off views of tmu_slice and tmu_top (generated)
 .. ============================================================================
 
-==========================
+===========================
 Baluster-TMU hand-off views
-==========================
+===========================
 
 This folder is written by ``make handoff`` from the final databases of both
 levels. ``MANIFEST`` lists every file with its SHA-256, the database that it
