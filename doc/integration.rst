@@ -54,9 +54,9 @@ fab_clk must come from the same source as tex_clk, with each fab_clk rising
 edge at the pins aligned with every second tex_clk rising edge (interface
 specification, section 1). Both clocks are defined from time zero at their
 ports, and paths between them are timed as ordinary synchronous paths. An
-offset between the two clock pins at the boundary is not modelled, so it adds
-directly to every crossing path and must be held well inside the uncertainty
-above. apb_clk is asynchronous to both. Its crossings are bounded by one
+offset between the two clock pins at the boundary is not part of the SDC, so
+it adds in full to every path between the two domains. apb_clk is
+asynchronous to both. Its crossings are bounded by one
 tex_clk period in each direction and are not timed.
 
 2.2 Modes
@@ -199,9 +199,9 @@ cache and 12 in each slice for its decoded cache. The macro of each logical
 bank, its rows and bits and its placement are given in the Baluster-TMU bank
 map. The macros have a typical Liberty view only, which the flow and the
 hand-off views use at every corner with a 10% derate, so every timing figure
-that passes through a macro is an estimate. The kit gives the macros no
-layout, so the GDS holds their abstracts, and the chip must merge the
-macros' own layouts where they exist.
+that passes through a macro is an estimate. The kit gives the macros a LEF
+and no layout, so the GDS holds their LEF abstracts in their place, and the
+chip must stream the macros' own layouts over them.
 
 8 Hand-off views
 ================
