@@ -21,7 +21,7 @@ them.
 typical and fast corners, routed netlists with and without supply pins, one
 SPEF per level and the SDC of each mode. Its ``MANIFEST`` gives the checksum,
 source database and commit of every file, and each view is read back in a
-fresh session of the router before the folder is complete.
+fresh session before the folder is complete.
 
 1 Outline and pins
 ==================

@@ -74,6 +74,10 @@ define readback_level
 	    READBACK_PART=$$part || exit 1; \
 	  sh scripts/readback_log.sh build/$(1)/logs/readback_$$part.log || exit 1; \
 	done
+	@$(KLAYOUT) -zz -r $(FLOW_DIR)/lib/gds_readback.py -rd level=$(1) -rd gds=$(HANDOFF_DIR)/$(1).gds \
+	  -rd def_path=build/$(1)/final.def > build/$(1)/logs/readback_gds.log 2>&1 \
+	  || { tail -12 build/$(1)/logs/readback_gds.log; false; }
+	@grep '^readback: ' build/$(1)/logs/readback_gds.log
 
 endef
 
