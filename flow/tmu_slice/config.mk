@@ -17,7 +17,7 @@ export SRAM_DERATE            = 0.10
 # Floorplan
 # ----------------------------------------------------------------------------
 export CORE_UTILIZATION       = 66
-export CORE_ASPECT_RATIO      = 1.565
+export MACRO_PAIR_GAP         = 0.216
 export CORE_MARGIN            = 1.08
 export PLACE_SITE             = asap7sc7p5t
 export MACRO_ROWS_HALO_X      = 2.0

@@ -19,27 +19,26 @@ proc snap_down {value origin grid} {
 # ============================================================================
 # Outline
 # ============================================================================
-# Core area = (synthesized cell area + macro area) / utilization. The core
-# takes the plan's height to width ratio (194 x 124 um, CORE_ASPECT_RATIO)
-# unless a memory column is taller: half the data macros and half the tag
-# macros stack in one column, with two halos between the two kinds and a
-# small gap between data macros.
+# Core area = (synthesized cell area + macro area) / utilization. The core is
+# as tall as one memory column: half the data macros, a small gap between
+# them and a halo at each end. The tag macros stand in the centre, so the
+# slice is as short as the data column allows, which keeps the top near 2:1.
 set cell_area  [cell_area [standard_cells]]
 set macro_area [cell_area [macros]]
 set core_area  [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
-set aspect     $::env(CORE_ASPECT_RATIO)
 
-set column_height [expr {2 * $halo_y}]
 set data_per_column 0
+set data_height 0.0
 foreach inst [macros] {
-  set column_height [expr {$column_height + [microns [[$inst getMaster] getHeight]] / 2.0}]
   if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
     incr data_per_column
+    set data_height [microns [[$inst getMaster] getHeight]]
   }
 }
 set data_per_column [expr {$data_per_column / 2}]
-set column_height [expr {$column_height + ($data_per_column - 1) * $::env(MACRO_STACK_GAP)}]
-set core_height [snap [expr {max(sqrt($core_area * $aspect), $column_height)}] $row_height]
+set column_height [expr {$data_per_column * $data_height + ($data_per_column - 1) * $::env(MACRO_STACK_GAP) \
+  + 2 * $halo_y}]
+set core_height [snap $column_height $row_height]
 set core_width  [snap [expr {$core_area / $core_height}] $site_width]
 set margin      $::env(CORE_MARGIN)
 set die_width   [expr {$core_width + 2 * $margin}]
@@ -66,8 +65,8 @@ set core_y1 [microns [$core yMax]]
 # ============================================================================
 # Quad banks 0 and 1 stand in the west column, 2 and 3 in the east, each
 # bank's two halves one above the other because they share address and
-# enables. The tag banks close each column at the north edge. Pins are on the
-# macro's left edge, so the west column is mirrored to face the centre.
+# enables. Pins are on the macro's left edge, so the west column is mirrored
+# to face the centre. The column starts one halo above the south edge.
 proc bank_macros {master} {
   set found {}
   foreach inst [macros] {
@@ -84,19 +83,16 @@ set half        [expr {[llength $data_macros] / 2}]
 set tag_half    [expr {[llength $tag_macros] / 2}]
 
 set columns [dict create \
-  west [dict create data [lrange $data_macros 0 [expr {$half - 1}]] \
-                    tags [lrange $tag_macros 0 [expr {$tag_half - 1}]] orient MY] \
-  east [dict create data [lrange $data_macros $half end] \
-                    tags [lrange $tag_macros $tag_half end] orient R0]]
+  west [dict create data [lrange $data_macros 0 [expr {$half - 1}]] orient MY] \
+  east [dict create data [lrange $data_macros $half end] orient R0]]
 
 dict for {side column} $columns {
   set orient [dict get $column orient]
 
-  # Data macros from the south edge up
   # A macro's first read pin sits on its bottom edge, and the router can't
   # reach it without a spacing fault when another macro abuts there, so
   # stacked macros stand a few tracks apart.
-  set y $core_y0
+  set y [expr {$core_y0 + $halo_y}]
   foreach name [dict get $column data] {
     set master [[[block] findInst $name] getMaster]
     set width  [microns [$master getWidth]]
@@ -104,16 +100,27 @@ dict for {side column} $columns {
     place_macro -macro_name $name -location [list $x $y] -orientation $orient
     set y [expr {[microns [[[[block] findInst $name] getBBox] yMax]] + $::env(MACRO_STACK_GAP)}]
   }
+}
 
-  # Tag macros from the north edge down
-  set y $core_y1
-  foreach name [lsort -dictionary -decreasing [dict get $column tags]] {
-    set master [[[block] findInst $name] getMaster]
-    set width  [microns [$master getWidth]]
-    set y [snap_down [expr {$y - [microns [$master getHeight]]}] $core_y0 $row_height]
-    set x [expr {$side eq "west" ? $core_x0 : $core_x1 - $width}]
-    place_macro -macro_name $name -location [list $x $y] -orientation $orient
-  }
+# ============================================================================
+# Tag block
+# ============================================================================
+# The four tag macros stand in two back-to-back pairs at the middle of the
+# north edge, among the footprint registers and the tag compare. Tag banks
+# 0 and 1 face west and 2 and 3 east, so each pin edge opens onto the logic
+# on its own side. The pairs stand MACRO_PAIR_GAP apart, since the site grid
+# would leave their M4 edges too close.
+set tag_master [[[block] findInst [lindex $tag_macros 0]] getMaster]
+set tag_width  [microns [$tag_master getWidth]]
+set tag_height [microns [$tag_master getHeight]]
+set middle_x   [expr {($core_x0 + $core_x1) / 2.0}]
+set west_x     [snap_down [expr {$middle_x - $::env(MACRO_PAIR_GAP) / 2.0 - $tag_width}] $core_x0 $site_width]
+set east_x     [expr {$west_x + $tag_width + $::env(MACRO_PAIR_GAP)}]
+set y          [snap_down [expr {$core_y1 - $halo_y - $tag_height}] $core_y0 $row_height]
+foreach west [lrange $tag_macros 0 [expr {$tag_half - 1}]] east [lrange $tag_macros $tag_half end] {
+  place_macro -macro_name $west -location [list $west_x $y] -orientation R0
+  place_macro -macro_name $east -location [list $east_x $y] -orientation MY
+  set y [snap_down [expr {$y - $::env(MACRO_STACK_GAP) - $tag_height}] $core_y0 $row_height]
 }
 
 foreach inst [macros] {
@@ -151,11 +158,15 @@ foreach inst [macros] {
   if {[$inst getOrient] eq "MY"} {
     set x0 [expr {$core_x0 + [snap [expr {[microns [$box xMax]] + $halo_x - $core_x0}] $site_width] + $endcap_width}]
     set x1 [expr {$x0 + $strip}]
-    set centre_x0 [expr {max($centre_x0, $x1)}]
+    if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+      set centre_x0 [expr {max($centre_x0, $x1)}]
+    }
   } else {
     set x1 [expr {[snap_down [expr {[microns [$box xMin]] - $halo_x}] $core_x0 $site_width] - $endcap_width}]
     set x0 [expr {$x1 - $strip}]
-    set centre_x1 [expr {min($centre_x1, $x0)}]
+    if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+      set centre_x1 [expr {min($centre_x1, $x0)}]
+    }
   }
   puts [format "hold strip %s: %d inputs, %.3f um wide" [$inst getName] $inputs $strip]
   create_blockage -region [list $x0 [microns [$box yMin]] $x1 [microns [$box yMax]]] -soft
@@ -193,8 +204,31 @@ set middle [expr {$die_width / 2.0}]
 set_io_pin_constraint -pin_names [concat [get_ports fp_*] [get_ports res_*]] -region top:*
 set_io_pin_constraint -pin_names {tex_clk tex_rst_n} \
   -region [format "bottom:%.3f-%.3f" [expr {$middle - 1.0}] [expr {$middle + 1.0}]]
-set_io_pin_constraint -pin_names [concat [get_ports blkreq_*] [get_ports blk_*] \
-  [get_ports inval_*] [get_ports scan_*] [get_ports test_mode]] -region bottom:*
+
+# Each compressed bank's request channel and block bus take a quarter of the
+# south edge, bank 0 at the west and bank 3 at the east, in the order of the
+# banks' macros under the slice row. A bus then reaches the far slices'
+# pins at their near end: bank 0's path to slice 3 is about three quarters
+# of a slice shorter than with the pins mixed along the edge.
+set bank_pins [dict create]
+foreach port [concat [get_ports blkreq_*] [get_ports blk_*]] {
+  set name [get_full_name $port]
+  regexp {^(\w+)\[(\d+)\]$} $name -> bus bit
+  set bank [switch -- $bus {
+    blk_data    {expr {$bit / 128}}
+    blkreq_addr {expr {$bit / 36}}
+    default     {set bit}
+  }]
+  dict lappend bank_pins $bank $name
+}
+set section [expr {($die_width - 2 * $halo_x) / 4.0}]
+dict for {bank names} $bank_pins {
+  set x0 [expr {$halo_x + $bank * $section}]
+  set_io_pin_constraint -pin_names $names \
+    -region [format "bottom:%.3f-%.3f" $x0 [expr {$x0 + $section}]]
+}
+set_io_pin_constraint -pin_names [concat [get_ports inval_*] [get_ports scan_*] [get_ports test_mode]] \
+  -region bottom:*
 place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) \
   -corner_avoidance $halo_x -exclude left:* -exclude right:*
 
