@@ -18,7 +18,7 @@ set targets [dict create \
   tmu_slice [dict create utilization 66.0 tolerance 1.0 max_layer M6 supply_layer M6 \
                          chains {0 8} chain_length 1600] \
   tmu_top   [dict create max_layer M7 supply_layer M9 chains {32 14} chain_length 1600 \
-                         channel 10.0 slices 4]]
+                         channel 10.0 slices 4 aspect {1.8 2.2}]]
 set target [dict get $targets $level]
 
 proc check {condition message} {
@@ -158,11 +158,18 @@ foreach inst $memories {
   check {[$box xMin] >= [$core xMin] && [$box xMax] <= [$core xMax] &&
          [$box yMin] >= [$core yMin] && [$box yMax] <= [$core yMax]} "$name lies outside the core"
 
-  # Pins face the slice centre
+  # Data macros face the slice centre, tag macros the logic beside the tag
+  # block
   if {$level eq "tmu_slice"} {
     set middle [expr {([$core xMin] + [$core xMax]) / 2.0}]
-    set expected [expr {([$box xMin] + [$box xMax]) / 2.0 < $middle ? "east" : "west"}]
-    check {$side eq $expected} "$name has its pins on the $side edge, away from the centre"
+    set west_half [expr {([$box xMin] + [$box xMax]) / 2.0 < $middle}]
+    if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+      set expected [expr {$west_half ? "east" : "west"}]
+      check {$side eq $expected} "$name has its pins on the $side edge, away from the centre"
+    } else {
+      set expected [expr {$west_half ? "west" : "east"}]
+      check {$side eq $expected} "$name has its pins on the $side edge, towards the other tag macros"
+    }
   }
 
   # Nothing abuts the pin edge closer than two halos
@@ -216,6 +223,20 @@ foreach inst $cells {
   }
 }
 check {$intruders == 0} "$intruders cells in macro keep-outs"
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+# The die is a rectangle of about 2:1, wider than tall, read as 1.8 to 2.2
+set die_x [um [expr {[$die xMax] - [$die xMin]}]]
+set die_y [um [expr {[$die yMax] - [$die yMin]}]]
+puts [format "%s: die %.3f x %.3f um, %.1f um2, aspect %.3f" $level $die_x $die_y \
+  [expr {$die_x * $die_y}] [expr {$die_x / $die_y}]]
+if {[dict exists $target aspect]} {
+  lassign [dict get $target aspect] aspect_min aspect_max
+  check {$die_x / $die_y >= $aspect_min && $die_x / $die_y <= $aspect_max} \
+    [format "die aspect %.3f:1, target %.1f to %.1f" [expr {$die_x / $die_y}] $aspect_min $aspect_max]
+}
 
 # ----------------------------------------------------------------------------
 # Slices and channels
