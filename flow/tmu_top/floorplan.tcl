@@ -119,13 +119,15 @@ set core_width [expr {4 * $slice_width + 3 * $channel}]
 # channels run along the strip to every slice and overflowed it at 50%. The strip gives the
 # bank logic rows above its own macros, where the band was otherwise only
 # the memory row's height and the logic collected at its two ends.
+# The memory row stands flush with the core's south edge, so it needs a halo
+# on its north side only.
 set band_density [expr {$::env(BAND_UTILIZATION) / 100.0}]
 set north_cells [group_cells $::env(NORTH_PATTERN)]
 set north_area  [cell_area $north_cells]
 set south_area  [expr {[cell_area [standard_cells]] - $north_area}]
 set north_band  [snap [expr {$north_area / $band_density / $core_width}] $row_height]
 set bank_strip  [snap [expr {$south_area / ($::env(BANK_STRIP_UTILIZATION) / 100.0) / $core_width}] $row_height]
-set south_band  [snap [expr {$macro_height + 2 * $halo_y + $bank_strip}] $row_height]
+set south_band  [snap [expr {$macro_height + $halo_y + $bank_strip}] $row_height]
 set core_height [expr {$south_band + [snap $slice_height $row_height] + $north_band}]
 
 set die_width  [expr {$core_width + 2 * $margin}]
@@ -484,6 +486,22 @@ tapcell \
 # at the slices was 3.9%, with M8 at 10 um 2.8%.
 # The M6 to M7 and M8 to M9 cut pitches keep the via arrays inside the
 # deck's cut spacing, which the grid's default arrays break.
+#
+# The band's M6 strap pairs stand clear of the slices' north edge, with the
+# edge in the middle of the gap between two pairs. A pair 0.1 um above that
+# edge got three overlapping M6 to M7 via arrays where the slices' M7 straps
+# reach out to the M8 strap above, and the router reported 176 cut spacing
+# faults on V6.
+set m6_width   0.288
+set m6_spacing 0.096
+set m6_pitch   5.4
+set pair_span  [expr {2 * $m6_width + $m6_spacing}]
+set north_edge [expr {$slice_y + $slice_height}]
+set m6_offset  [expr {$north_edge - ($pair_span + $m6_pitch) / 2.0 - $core_y0 + $m6_width / 2.0}]
+set m6_offset  [expr {$m6_offset - floor($m6_offset / $m6_pitch) * $m6_pitch}]
+set m6_offset  [expr {round($m6_offset * 1000.0) / 1000.0}]
+puts [format "grid: M6 straps at offset %.3f um, slices' north edge at %.3f um" $m6_offset $north_edge]
+
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -493,7 +511,7 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe  -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe  -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe  -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.4  -offset 0.300
-add_pdn_stripe  -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
+add_pdn_stripe  -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset
 add_pdn_stripe  -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
 add_pdn_stripe  -grid core -layer M8 -width 1.600 -spacing 1.600 -pitch 10.0 -offset 5.0
 add_pdn_stripe  -grid core -layer M9 -width 1.600 -spacing 1.600 -pitch 25.0 -offset 5.0
