@@ -80,7 +80,7 @@ reason = "scan flops are swapped in and stitched after the floorplan; the RTL ti
 # Synthesis joins and rebuilds these registers of the decode lanes, the
 # filter and the gather stage, and the register-by-register comparison
 # can't pair them or decide their next states. The equivalence check of the
-# final netlist against the RTL (make eqcheck-tmu_slice) proves them.
+# final netlist against the RTL (make equiv) proves them.
 [[retimed]]
 registers = ["u_lane0.*", "u_lane1.*", "g_lane2.*", "g_lane3.*", "u_filter.*",
              "g_gather_texel*", "gather_present*", "gather_waiting*", "gather_deferred*",
