@@ -20,3 +20,9 @@ repair_timing -hold -skip_pin_swap -skip_gate_cloning
 
 # Timing repair leaves slew and load limits to this pass
 repair_design
+
+# Design repair splits loads for slew without timing them, and on one
+# placement strung ten small buffers along the reset path from tex_rst_n on
+# the south edge to the north edge's output gating (85 ps short). A last
+# setup pass takes up what it broke.
+repair_timing -setup -skip_pin_swap -skip_gate_cloning -max_passes 3
