@@ -25,16 +25,18 @@ FLOW_COMMON := $(FLOW_DIR)/lib/common.tcl $(FLOW_DIR)/lib/timing.tcl $(FLOW_DIR)
 # ----------------------------------------------------------------------------
 # Stage rules
 # ----------------------------------------------------------------------------
-# A stage reruns when the checksum of its scripts, settings, netlist or
-# constraints changes, when a setting is overridden on the command line, or
-# when the stage before it was rebuilt. Touching a file without changing it
-# leaves the database alone. Built inputs are made first, so that a fresh
-# build can sum them.
+# A stage reruns when the checksum of its scripts, settings, netlist,
+# constraints or kit copy changes, when a setting is overridden on the command
+# line, or when the stage before it was rebuilt. Touching a file without
+# changing it leaves the database alone. Built inputs are made first, so that
+# a fresh build can sum them.
+KIT_SUM ?= $(PLATFORM_DIR).sum
+
 define sum_rule
-$(1)/$(2).sum: flow-force | $(filter build/%,$(5))
+$(1)/$(2).sum: flow-force | $(filter build/%,$(5)) $(KIT_SUM).done
 	@mkdir -p $$(@D)
 	@md5sum $(FLOW_COMMON) $(FLOW_DIR)/lib/$(3).tcl $(FLOW_DIR)/$(4)/setup.tcl \
-	  $(FLOW_DIR)/$(4)/config.mk $($(4)_SDC) $(5) > $$@.new
+	  $(FLOW_DIR)/$(4)/config.mk $($(4)_SDC) $(5) $(KIT_SUM) > $$@.new
 	@echo "netlist $($(4)_NETLIST) platform $(PLATFORM_DIR) overrides $(filter-out IMAGE_% NUM_CORES=% THREADS=% PNR=% PNR_FLAGS=% DRAW=%,$(MAKEOVERRIDES))" >> $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
