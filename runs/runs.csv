@@ -54,3 +54,5 @@ top_bus_in_middle,tmu_top,7_route (failed GRT-0116),-49.8,,,,,,,top_bank_regions
 top_regions_below_strip,tmu_top,final,5.3,0.0,8.7,,0,,,top_bank_regions.rst
 top_slices_m7_wide,tmu_top,final,2.0,0.0,7.0,,0,,,top_bank_regions.rst
 top_final,tmu_top,final,-6.5,-19.6,8.8,,0,,,top_bank_regions.rst
+slice_memory_rails,tmu_slice,final,3.5,0.0,5.5,,0,,,memory_pin_access.rst
+top_memory_rails,tmu_top,final,-3.0,-3.1,6.8,,0,,,memory_pin_access.rst
