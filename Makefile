@@ -111,7 +111,7 @@ coverage:
 
 # Every level from a clean checkout to GDS, the sign-off command on each, one
 # at a time, and the project's own checks of what the command leaves out
-SIGNOFF_CHECKS := scan-shift xcheck flat-timing level-targets check-floorplan cell-counts check-256x128
+SIGNOFF_CHECKS := scan-shift xcheck flat-timing level-targets check-floorplan cell-counts check-256x128 bump-sources
 
 signoff:
 	$(MAKE) synth gds slice-views
@@ -133,6 +133,10 @@ flat-timing: build/tmu_slice/final.spef build/tmu_top/final.spef
 
 level-targets:
 	python3 scripts/level_targets.py build/signoff/tmu_slice/report.json build/signoff/tmu_top/report.json
+
+# The top's IR feed points must be those of its routed layout
+bump-sources: build/tmu_top/final.def
+	python3 scripts/bump_sources.py build/tmu_top/final.def signoff/tmu_top.bumps.toml --check
 
 cell-counts: build/tmu_slice/final.v build/tmu_top/final.v
 	sh scripts/cell_counts.sh build/tmu_slice/final.v build/tmu_top/final.v
@@ -161,7 +165,7 @@ CI_STEP  := sh scripts/ci_step.sh
 CI_STEPS := $(foreach level,$(LEVELS),signoff_$(level) early_$(level) layout_$(level) equiv_$(level) \
               floorplan_$(level) place_$(level)_wns place_$(level)_hold \
               route_$(level)_wns route_$(level)_hold route_$(level)_drc) \
-            scan_shift cell_counts no_256x128 bank_map bank_map_doc ref_selftest xcheck
+            scan_shift cell_counts no_256x128 bank_map bank_map_doc ref_selftest xcheck bump_sources
 
 # Constraints and exceptions are judged on the placed layout, macros,
 # supplies and routes on the routed one, which needs no GDS
@@ -215,6 +219,9 @@ ci-cell_counts: build/tmu_slice/final.odb build/tmu_top/final.odb
 
 ci-no_256x128: kit build/tmu_slice/final.odb build/tmu_top/final.odb
 	@$(CI_STEP) no_256x128 sh scripts/check_no_256x128.sh $(KIT_DIR) build/tmu_slice build/tmu_top
+
+ci-bump_sources: build/tmu_top/final.odb
+	@$(CI_STEP) bump_sources python3 scripts/bump_sources.py build/tmu_top/final.def signoff/tmu_top.bumps.toml --check
 
 ci-bank_map:
 	@$(CI_STEP) bank_map python3 scripts/bank_map.py

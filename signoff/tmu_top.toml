@@ -3,7 +3,8 @@
 # Sign-off configuration of the top
 # ============================================================================
 
-include = "signoff/tmu_top.limits.toml"
+# Supply feed points, written from the routed layout by scripts/bump_sources.py
+include = ["signoff/tmu_top.limits.toml", "signoff/tmu_top.bumps.toml"]
 design  = "designs/tmu_top.json"
 
 # tex_clk and fab_clk come from one source, and fab_clk rises with every
