@@ -390,9 +390,13 @@ region.
 
 The top routes signals on M1 to M7 and carries power on M8 and M9, joined to
 the slices' M6 straps through M7. The 3% IR limit is shared as 1.0% for the
-slice and 2.0% for the top, and top IR drop is computed with feed points at a
-50 um bump pitch for each rail. The grid's straps are listed below (one VDD and
-one VSS strap in each pitch).
+slice and 2.0% for the top. Top IR drop is computed with each rail fed from
+bumps at a 50 um pitch in both directions, the two rails in a checkerboard
+25 um apart and centred on the die. Each bump's 16 um pad feeds the nearest
+M9 strap of its rail at five points 4 um apart. The feed points are written
+from the routed top by ``scripts/bump_sources.py``, which also checks that
+the committed list matches the layout. The grid's straps are listed below
+(one VDD and one VSS strap in each pitch).
 
 =====  ==========  ==========  ==========================================
 Layer  Width (um)  Pitch (um)  Role
@@ -406,6 +410,11 @@ M8     1.600       10.0        mesh
 M9     1.600       25.0        mesh and supply pins
 =====  ==========  ==========  ==========================================
 
+The band's M6 strap pairs are offset so that the slices' north edge falls
+midway between two pairs. With a pair 0.1 um above that edge, the slices' M7
+straps, which reach out to the M8 strap above the edge, met the band's M7
+straps over one M6 strap, and the router found 176 V6 cut spacing faults.
+
 Each slice draws 86.6 mW through the M7 straps over it. With M8 at a 25 um
 pitch and no M7 straps of the slices' own, the top's drop at slice 3 was 3.9%,
 and with M8 at 10 um 2.8% (run record top_bank_regions).
@@ -417,8 +426,11 @@ The eight data macros stand in two columns of four along the west and east
 edges, with their pins (all on the left edge, on M4) facing the centre, so the
 west column is mirrored. Stacked macros stand 0.48 um apart, because the
 first read pin of a macro sits on its bottom edge and the router can't reach
-it against an abutting macro. The tag macros sit at the north end of each
-column, beside the footprint registers. A strip in front of every pin edge is
+it against an abutting macro. The four tag macros stand at the middle of the
+north edge, among the footprint registers and the tag compare, in two
+back-to-back pairs: tag banks 0 and 1 face west and 2 and 3 face east, so
+that each pin edge opens onto the logic on its own side. Out of the columns,
+they leave the slice as tall as one data column. A strip in front of every pin edge is
 kept free of other cells for the hold buffers of the macro inputs (three
 BUFx2 for each input, at 50% density: 0.81 um for a 256x64 and 2.65 um for a
 64x28).
@@ -434,46 +446,59 @@ Slices route M1 to M6 and have their supply straps on M5 and M6, with pins on
 M6. Straps over the memories are 0.408 um wide at a 1.8 um pitch, because a
 tag macro draws its current over eight M4 rails and only two M6 straps cross
 it. The ``fp_`` and ``res_`` pins are on the north edge, and the ``blkreq_``,
-``blk_``, ``inval_`` and scan pins on the south edge.
+``blk_``, ``inval_`` and scan pins on the south edge. Each compressed bank's
+request channel and block bus take a quarter of the south edge, bank 0 at the
+west, in the order of the bank groups under the slice row. A bus then reaches
+the far slices at the near end of their edge, about three quarters of a
+slice closer than with the banks' pins mixed along the edge, and the
+routed slice gained 12 ps of setup slack (17.7 to 29.6 ps, run record
+outline_2to1).
 
-10.3 Outline at RTL freeze
---------------------------
+10.3 Outline
+------------
 
 The RTL is frozen at its state of commit d9ee51f. From there on an RTL
 change needs a reason from a report, a review or a failing test. The top's
 sign-off crossing check gave two: the band reset copies' bypass is now the
 cell pair ``tmu_reset_mux`` (section 7), and the AXI read data register
 takes its enable from rready's register. Neither changes a port's behaviour
-outside the first cycle of a fab_clk reset, and the outline is unchanged. The outline
-is derived from the synthesized netlists of that RTL, with utilization taken
-as cell and macro area over core area, as listed below (floorplans of both
-levels at the freeze).
+outside the first cycle of a fab_clk reset.
+
+The die is a rectangle of about 2:1, read as 1.8:1 to 2.2:1, which the
+floorplan check holds. The outline first fixed at the freeze was 1.64:1,
+because the slice was as tall as a memory column with the tag macros at its
+ends. With the tag macros in the slice's centre, the slice is as tall as four
+data macros, and the top is wider by the same area. The outline is derived
+from the synthesized netlists, with utilization taken as cell and macro area
+over core area, as listed below (floorplans of commit ffcf155).
 
 =====================  ====================  ==================================================
 Item                   Size                  Derivation
 =====================  ====================  ==================================================
 Slice core area        20,177.6 um2          (7,348.2 um2 of cells + 5,969.0 um2 of 12
                                              macros) / 0.66
-Slice core height      185.49 um             memory column: 2 x 2.0 um halos, 4 x 42.0 um
-                                             data macros, 6.0 um tag macro, 3 x 0.48 um gaps
-                                             (185.44 um), rounded up to 687 rows of 0.27 um
-Slice core width       108.81 um             20,177.6 / 185.49 = 108.78 um, rounded up to
-                                             2,015 sites of 0.054 um
-Slice die              110.97 x 187.65 um    core with 1.08 um margins (65.98% utilization)
-Top core width         473.688 um            4 slices of 110.97 um and 3 channels of
+Slice core height      173.61 um             data column: 2 x 2.0 um halos, 4 x 42.0 um
+                                             macros, 3 x 0.48 um gaps (173.44 um), rounded
+                                             up to 643 rows of 0.27 um
+Slice core width       116.262 um            20,177.6 / 173.61 = 116.22 um, rounded up to
+                                             2,153 sites of 0.054 um
+Slice die              118.422 x 175.77 um   core with 1.08 um margins (20,815 um2, 65.98%
+                                             utilization)
+Top core width         503.496 um            4 slices of 118.422 um and 3 channels of
                                              9.936 um
-North band             34.83 um              8,242.3 um2 of north-band cells at 50% over the
-                                             core width (34.80 um), rounded up to rows
-South band             65.34 um              42.0 um macros, 2 x 2.0 um halos and a strip of
-                                             19.17 um for 2,258.2 um2 of south-band cells at
-                                             25%, rounded up to rows
-Top core height        287.82 um             north band, slice die height, south band
-Top die                475.848 x 289.98 um   core with 1.08 um margins (1.64 : 1)
+North band             32.67 um              8,213.5 um2 of north-band cells at 50% over the
+                                             core width (32.63 um), rounded up to rows
+South band             62.10 um              42.0 um macros flush with the core's south
+                                             edge, one 2.0 um halo, and a strip of 18.09 um
+                                             for 2,253.1 um2 of south-band cells at 25%,
+                                             rounded up to rows
+Top core height        270.54 um             south band, slice die height, north band
+Top die                505.656 x 272.70 um   core with 1.08 um margins (137,892 um2, 1.85:1)
 =====================  ====================  ==================================================
 
-The die is 1.64 : 1 rather than the plan's 2 : 1, because the slice came out
-taller (187.65 um against 194 um planned, but at 111 um wide against 124 um)
-and the bands together take 100 um of height.
+The die areas stay within the specification's goals of 21,000 um2 for the
+slice and 138,000 um2 for the top. A second halo under the memory row, which
+stands flush with the core's edge, would have made the top 138,904 um2.
 
 11 Size
 =======
