@@ -54,5 +54,12 @@ top_bus_in_middle,tmu_top,7_route (failed GRT-0116),-49.8,not kept,not kept,not 
 top_regions_below_strip,tmu_top,final,5.3,0.0,8.7,not kept,0,not kept,not kept,top_bank_regions.rst
 top_slices_m7_wide,tmu_top,final,2.0,0.0,7.0,not kept,0,not kept,not kept,top_bank_regions.rst
 top_final,tmu_top,final,-6.5,-19.6,8.8,not kept,0,13120.7,not kept,top_bank_regions.rst
-slice_memory_rails,tmu_slice,final,3.5,0.0,5.5,,0,,,memory_pin_access.rst
-top_memory_rails,tmu_top,final,-3.0,-3.1,6.8,,0,,,memory_pin_access.rst
+slice_memory_rails,tmu_slice,final,3.5,0.0,5.5,not kept,0,not kept,not kept,memory_pin_access.rst
+top_memory_rails,tmu_top,final,-3.0,-3.1,6.8,not kept,0,not kept,not kept,memory_pin_access.rst
+outline_tags_centre,tmu_slice,final,17.7,0.0,8.0,0.0985,0,9173.8,75.02,outline_2to1.rst
+outline_tags_centre,tmu_top,final,-4.0,not kept,3.7,0.0961,176,13208.4,75.98,outline_2to1.rst
+outline_pins_in_bank_order,tmu_slice,final,29.6,0.0,9.2,0.0989,0,9110.5,74.71,outline_2to1.rst
+outline_m6_offset,tmu_top,final,3.5,0.0,5.8,not kept,0,not kept,not kept,outline_2to1.rst
+outline_last_setup_pass,tmu_top,final,6.3,0.0,6.6,0.0981,0,13228.7,75.99,outline_2to1.rst
+outline_memory_rails,tmu_slice,final,29.6,0.0,9.2,0.0989,0,9110.5,74.71,outline_2to1.rst
+outline_memory_rails,tmu_top,final,8.8,0.0,5.6,0.0981,0,13547.1,76.22,outline_2to1.rst
