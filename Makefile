@@ -165,7 +165,8 @@ CI_STEP  := sh scripts/ci_step.sh
 CI_STEPS := $(foreach level,$(LEVELS),signoff_$(level) early_$(level) layout_$(level) equiv_$(level) \
               floorplan_$(level) place_$(level)_wns place_$(level)_hold \
               route_$(level)_wns route_$(level)_hold route_$(level)_drc) \
-            scan_shift cell_counts no_256x128 bank_map bank_map_doc ref_selftest xcheck bump_sources
+            scan_shift_tmu_slice scan_shift_tmu_top cell_counts no_256x128 bank_map bank_map_doc ref_selftest \
+            xcheck bump_sources
 
 # Constraints and exceptions are judged on the placed layout, macros,
 # supplies and routes on the routed one, which needs no GDS
@@ -211,8 +212,14 @@ ci-route_%_hold: build/%/final.odb
 ci-route_%_drc: build/%/final.odb
 	@$(CI_STEP) route_$*_drc sh scripts/route_figure.sh build/$*/reports/8_eco.route.rpt drc_violations
 
-ci-scan_shift: build/tmu_slice/final.odb build/tmu_top/final.odb
-	@$(CI_STEP) scan_shift $(MAKE) --no-print-directory scan-shift
+# The slice's shift runs while the top is laid out
+ci-scan_shift_tmu_slice: build/tmu_slice/final.odb
+	@$(CI_STEP) scan_shift_tmu_slice sh tests/scan_shift.sh tmu_slice build/tmu_slice/final.v \
+	  build/tmu_slice/scan_chains.txt
+
+ci-scan_shift_tmu_top: build/tmu_slice/final.odb build/tmu_top/final.odb
+	@$(CI_STEP) scan_shift_tmu_top sh tests/scan_shift.sh tmu_top build/tmu_top/final.v \
+	  build/tmu_top/scan_chains.txt build/tmu_slice/final.v build/tmu_slice/scan_chains.txt
 
 ci-cell_counts: build/tmu_slice/final.odb build/tmu_top/final.odb
 	@$(CI_STEP) cell_counts sh scripts/cell_counts.sh build/tmu_slice/final.v build/tmu_top/final.v
