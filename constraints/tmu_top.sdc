@@ -13,13 +13,9 @@ source [file join [file dirname [info script]] tmu_top_func.sdc]
 # analysis.
 unset_case_analysis [get_ports scan_en]
 
-# Synthesis builds the tex synchronizer's bypass mux with a consensus term that
-# the raw reset enters alone, so test_mode at 0 still leaves a structural path
-# from the port into the reset flops and the slices. No raw reset reaches a
-# register's data pin in functional operation (they gate output ports only),
-# so these paths are cut for layout.
-set_false_path -setup -from [get_ports {tex_rst_n fab_rst_n apb_rst_n}] \
-  -to [concat [all_registers -data_pins] [get_pins u_slice*/tex_rst_n]]
+# Scan enable's hold budget of shift mode, so that hold repair sees its paths.
+# Its setup is left to the 5 ns shift period, which layout does not time.
+set_input_delay {*}[at_mean_arrival tex_clk] -min 100 [get_ports scan_en]
 
 # Sign-off holds the slew at register clock pins to 60 ps at the typical
 # corner. Layout aims the trees and their repair at that figure at the slow

@@ -146,8 +146,7 @@ set_max_delay 1428  -ignore_clock_latency -from [get_ports fab_rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports apb_rst_n]
 set_false_path -hold -from [get_ports {tex_rst_n fab_rst_n apb_rst_n}]
 
-# Each slice takes the south band's tex_clk reset into an asynchronous
-# synchronizer of its own, so that input is bounded by one period like the
-# reset port, and has no hold check.
-set_max_delay 714 -ignore_clock_latency -to [get_pins u_slice*/tex_rst_n]
-set_false_path -hold -to [get_pins u_slice*/tex_rst_n]
+# Each slice takes the south band's reset copy into a synchronizer of its own.
+# The copy is a tex_clk register, so its release is timed into the slices'
+# first stages like any tex_clk path, and all four slices leave reset on the
+# same edge.
