@@ -57,11 +57,18 @@ set_output_delay {*}$tex -max 1000 $outputs
 set_output_delay {*}$tex -min 0    $outputs
 
 # ----------------------------------------------------------------------------
-# Reset
+# Scan enable and reset
 # ----------------------------------------------------------------------------
 
-# tex_rst_n stays asynchronous on the tester and reaches the flops through the
-# synchronizer's bypass, so it is bounded by half the shift period and has no
-# hold check.
+# The tester changes scan_en between 100 and 500 ps after a rising edge of
+# tex_clk, and the value must settle at every scan flop and clock gate before
+# the next edge. Sign-off holds the pin at 1.
+set_input_delay {*}$tex -max 500 [get_ports scan_en]
+set_input_delay {*}$tex -min 100 [get_ports scan_en]
+
+# The tester holds tex_rst_n still while the chains shift and drives it on the
+# shift clock like the data inputs. It also reaches the flops through the
+# synchronizer's bypass, so it is bounded by half the shift period as well.
+set_input_delay {*}$tex -max 1000 [get_ports tex_rst_n]
+set_input_delay {*}$tex -min 0    [get_ports tex_rst_n]
 set_max_delay 2500 -ignore_clock_latency -from [get_ports tex_rst_n]
-set_false_path -hold -from [get_ports tex_rst_n]

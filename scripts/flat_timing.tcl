@@ -230,18 +230,9 @@ foreach line $sdc_lines {
 figure flat_sdc_through_bounds $through_bounds
 
 # The timer stops the clock at a gate whose test enable is held at 1, which
-# leaves every gated register of shift mode without a clock. Shift mode
-# leaves scan_en free here instead, so that the shift paths are timed with
-# the functional ones, at the shift clocks. The shift SDC gives scan_en no
-# input delay because it holds the port, so it gets the budget of the other
-# tex_clk inputs here. Without it every scan enable pin is unconstrained.
-if {$mode eq "shift"} {
-  lappend sdc_view "" \
-    "# Scan enable, free in the flat shift session" \
-    "set scan_enable_clock \[at_mean_arrival tex_clk\]" \
-    "set_input_delay {*}\$scan_enable_clock -max 1000 \[get_ports scan_en\]" \
-    "set_input_delay {*}\$scan_enable_clock -min 0    \[get_ports scan_en\]"
-}
+# leaves every gated register of shift mode without a clock. Shift sessions
+# free scan_en after reading the SDC, so that shift paths are timed with the
+# functional ones at the shift clocks, against the SDC's own scan_en budget.
 
 set sdc_copy $report_dir/[file tail $sdc_file]
 set stream [open $sdc_copy w]
