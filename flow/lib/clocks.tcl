@@ -216,17 +216,43 @@ proc delay_clock_loads {iterms measured clock target master prefix} {
 # late arrival, by corner; macros and clock gates are left out, as in the
 # port budgets.
 proc register_latencies {clock corner} {
-  set head "([get_name $clock] ^) r "
   set found {}
   foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
-    set inst [$pin instance]
-    if {[get_property $inst is_macro]} {
+    if {[get_property [$pin instance] is_macro]} {
       continue
     }
-    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
-    set at [string first $head $text]
-    if {$at >= 0 && [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] == 2} {
-      lappend found [expr {($early + $late) / 2.0}]
+    set latency [clock_arrival $pin $clock $corner]
+    if {$latency ne ""} {
+      lappend found $latency
+    }
+  }
+  return $found
+}
+
+# Rising arrival of a clock at one pin, midway between early and late, or
+# nothing where the clock does not reach the pin
+proc clock_arrival {pin clock corner} {
+  set head "([get_name $clock] ^) r "
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+  set at [string first $head $text]
+  if {$at >= 0 && [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] == 2} {
+    return [expr {($early + $late) / 2.0}]
+  }
+  return ""
+}
+
+# Clock pins of hardened blocks, as {instance pin} for each clock
+proc block_clock_pins {clock} {
+  set found {}
+  foreach inst [macros] {
+    if {[lsearch -exact $::sram_masters [[$inst getMaster] getName]] >= 0} {
+      continue
+    }
+    foreach source [get_property $clock sources] {
+      set pin [get_pins -quiet [$inst getName]/[get_full_name $source]]
+      if {[llength $pin]} {
+        lappend found [list [$inst getName] $pin]
+      }
     }
   }
   return $found
@@ -244,11 +270,29 @@ proc report_clocks {name} {
       set high [tcl::mathfunc::max {*}$latencies]
       set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
       set key "[get_name $clock]_$corner"
-      lappend lines [format "%-28s %d" ${key}_registers [llength $latencies]]
-      lappend lines [format "%-28s %.1f" ${key}_latency_mean_ps $mean]
-      lappend lines [format "%-28s %.1f" ${key}_latency_min_ps $low]
-      lappend lines [format "%-28s %.1f" ${key}_latency_max_ps $high]
-      lappend lines [format "%-28s %.1f" ${key}_spread_ps [expr {$high - $low}]]
+      lappend lines [format "%-36s %d" ${key}_registers [llength $latencies]]
+      lappend lines [format "%-36s %.1f" ${key}_latency_mean_ps $mean]
+      lappend lines [format "%-36s %.1f" ${key}_latency_min_ps $low]
+      lappend lines [format "%-36s %.1f" ${key}_latency_max_ps $high]
+      lappend lines [format "%-36s %.1f" ${key}_spread_ps [expr {$high - $low}]]
+
+      # The insertion counts from the edge at the clock pin, without the
+      # driving cell of the SDC, which the level above has in its own tree.
+      set source [clock_arrival [lindex [get_property $clock sources] 0] $clock $corner]
+      if {$source eq ""} {
+        error "no arrival of [get_name $clock] at its source"
+      }
+      lappend lines [format "%-36s %.1f" ${key}_source_ps $source]
+      lappend lines [format "%-36s %.1f" ${key}_insertion_mean_ps [expr {$mean - $source}]]
+
+      foreach entry [block_clock_pins $clock] {
+        lassign $entry inst pin
+        set arrival [clock_arrival $pin $clock $corner]
+        if {$arrival eq ""} {
+          error "no arrival of [get_name $clock] at [get_full_name $pin]"
+        }
+        lappend lines [format "%-36s %.1f" ${key}_pin_${inst}_ps $arrival]
+      }
     }
   }
   write_report $name.clocks $lines

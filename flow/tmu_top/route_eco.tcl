@@ -36,6 +36,23 @@ if {[llength [info procs even_clock_trees]]} {
   puts [format "eco: trees evened out, setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
 }
 
+# The slices' clock pins and fab_clk's root are balanced to the top's tex_clk
+# registers on extracted wires, because the tree stage balances them on
+# placement estimates: those put the top's registers 33 ps later than the
+# routed trees and the slices' pins 10 ps earlier, and the slices' registers
+# ended 52 ps after the top's on the mean. A pass that leaves a chain more
+# than 10 ps off is followed by another.
+for {set pass 1} {$pass <= 2} {incr pass} {
+  set errors [tree_errors]
+  set worst [tcl::mathfunc::max {*}[lmap entry $errors {expr {abs([lindex $entry 3])}}]]
+  puts [format "eco: balance pass %d, worst chain %.1f ps off" $pass $worst]
+  if {$worst <= 10.0} {
+    break
+  }
+  eco_round [list balance_routed_trees $errors]
+}
+report_clocks 8_eco_balance
+
 # Rounds go on until setup keeps 5 ps in hand, because the final stage's
 # extraction read the third round of the first such run 2.7 ps slower than
 # the round's own. A round that loses is tried once more with a wider setup
