@@ -258,6 +258,16 @@ and takes the clock of each compressed bank's gate from one level further up
 where its registers are more than 30 ps late on the mean, because the port
 register skew limit is 5% of the period (35.7 ps).
 
+Each slice's clock pin is balanced so that the slice's mean register meets
+the mean of the top's tex_clk registers, and fab_clk's root so that its
+registers do too. The slice's insertion is the mean latency of its registers
+counted from the edge at its clock pin, from the slice's own routed clock
+report. The tree stage balances the pins on placement estimates, which put
+the top's registers about 33 ps later than the routed trees and the slices'
+pins about 10 ps earlier. The routed ECO stage therefore measures each
+slice's error on extracted wires and cuts its delay chain, or moves its pin
+up the tree, until the error is within 10 ps, and routes again.
+
 The two modes are listed below.
 
 =======  ====================================  =========  ==========
@@ -266,6 +276,20 @@ Mode     Clocks                                scan_en    test_mode
 func     as in the interface specification     0          0
 shift    all three at 200 MHz (5.0 ns)         1          1
 =======  ====================================  =========  ==========
+
+In shift mode the tester drives scan_en, the resets and the data inputs on
+the shift clocks. It changes scan_en between 100 and 500 ps after a rising
+edge of tex_clk, with fab_clk and apb_clk rising on the same edge in that
+cycle, and the new value must settle at every scan flip-flop and clock gate
+before the next edge. It holds each reset still while the chains shift and
+changes it at most 1000 ps after a rising edge of the reset's own clock, like
+the data inputs, so each reset is a timed input in that mode. Through the
+synchronizers' bypass a reset also reaches the flip-flops directly, and that
+path is bounded by half the shift period. The shift SDCs carry these budgets.
+Sign-off holds scan_en at 1, and flat timing frees it so that shift and
+functional paths are timed together at the shift clocks. Layout times the
+functional clocks with scan_en free and its hold budget of 100 ps, so hold
+repair covers scan enable's paths.
 
 7 Resets
 ========
@@ -278,7 +302,13 @@ synchronizer feeds one further stage for each band of the top
 (``tex_reset_north`` and ``tex_reset_south``), cleared and bypassed like the
 synchronizer, so that the release reaches every register of a band within one
 cycle. Both copies release on the same edge, three tex_clk edges after
-tex_rst_n rises. The slices take the south copy. The copies' test bypass
+tex_rst_n rises. The slices take the south copy into a synchronizer of their
+own, placed with its bypass gate at the slice's reset pin, so that the
+buffering of the slice's reset tree lies behind the synchronizer. The path
+from the south copy to each slice's first stage is an ordinary tex_clk path
+with the first stage's recovery check, timed with the clock latencies of both
+ends. All four slices therefore release on the same edge, and no transfer
+between the top and a slice can be lost or repeated at the release. The copies' test bypass
 (``tmu_reset_mux``) is built from two kit cells, an inverter and an AO22, so
 that with test_mode at 0 no path joins the raw reset to the copies' outputs.
 Synthesis otherwise built the multiplexer with its consensus term, through
