@@ -281,11 +281,9 @@ In shift mode the tester drives scan_en, the resets and the data inputs on
 the shift clocks. It changes scan_en between 100 and 500 ps after a rising
 edge of tex_clk, with fab_clk and apb_clk rising on the same edge in that
 cycle, and the new value must settle at every scan flip-flop and clock gate
-before the next edge. It holds each reset still while the chains shift and
-changes it at most 1000 ps after a rising edge of the reset's own clock, like
-the data inputs, so each reset is a timed input in that mode. Through the
-synchronizers' bypass a reset also reaches the flip-flops directly, and that
-path is bounded by half the shift period. The shift SDCs carry these budgets.
+before the next edge. It holds each reset still while the chains shift, and
+through the synchronizers' bypass a reset reaches the flip-flops directly, so
+each reset is bounded by half the shift period. The shift SDCs carry these budgets.
 Sign-off holds scan_en at 1, and flat timing frees it so that shift and
 functional paths are timed together at the shift clocks. Layout times the
 functional clocks with scan_en free and its hold budget of 100 ps, so hold
