@@ -224,6 +224,36 @@ foreach inst $cells {
 }
 check {$intruders == 0} "$intruders cells in macro keep-outs"
 
+# Taps: every row holds one, the slice channels' short rows too
+set tap_master [[ord::get_db] findMaster [dict get $settings TAP_CELL_NAME]]
+set tapped [dict create]
+foreach inst $physical {
+  if {[$inst getMaster] eq $tap_master} {
+    lassign [$inst getLocation] x y
+    dict lappend tapped $y $x
+  }
+}
+set untapped 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set found 0
+  if {[dict exists $tapped [$box yMin]]} {
+    foreach x [dict get $tapped [$box yMin]] {
+      if {$x >= [$box xMin] && $x < [$box xMax]} {
+        set found 1
+        break
+      }
+    }
+  }
+  if {!$found} {
+    incr untapped
+    if {$untapped <= 5} {
+      puts "  row [$row getName] at [um [$box xMin]], [um [$box yMin]] has no tap"
+    }
+  }
+}
+check {$untapped == 0} "$untapped rows without a tap"
+
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
