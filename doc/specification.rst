@@ -463,9 +463,9 @@ kept free of other cells for the hold buffers of the macro inputs (three
 BUFx2 for each input, at 50% density: 0.81 um for a 256x64 and 2.65 um for a
 64x28).
 
-The decoder lanes are 47.5% of the slice's cell area, not the four fifths of
-the first estimate, so the plan's split of the centre by cell area puts their
-share in the southern 89 um. A placement region for them acted as a fence and
+The decoder lanes are 48.4% of the slice's cell area (floorplan of commit
+ffcf155), not the four fifths of the first estimate, so the plan's split of
+the centre by cell area puts their share south of y = 85.3 um. A placement region for them acted as a fence and
 raised the northern density to 90% (run record slice_decoder_region), so the
 lanes are placed without a region. The placer then puts 65% of their area in
 the south, at an even density of about 63% across the centre.
