@@ -9,7 +9,11 @@ Baluster-TMU design review
 
 The plan was reviewed twice against the requirements. The first review worked
 ordinary operation, limits, errors, mode changes and budgets through the plan.
-The second took three further cases. Every finding below held for the plan as
+The second took three further cases. A third review took the 2:1 floorplan
+(specification section 10) with only the requirements beside it, and worked
+tracks and pins across the bands, the south strip's congestion, the block bus
+to the far slice, IR drop with the slices' straps, the outline arithmetic,
+the tag block and the slice's pin order (rows R19 to R22). Every finding below held for the plan as
 reviewed. Each row gives the failing case, its severity, the fix now in the
 specification (or the reason for none), and the test or run that covers it.
 
@@ -180,6 +184,42 @@ testbench (``+test=NAME``), the Murphi models, or project scripts.
        AO22 that synthesis keeps), and the beat register takes rready's
        register.
      - The top's sign-off crossing check
+   * - R19
+     - The top's 2.0% IR share is shown for no grid fed from bumps. The
+       recorded 2.8% (M8 at 10 um) was over it, and the slices' own M7
+       straps remove too little: fed from bumps 50 um apart, the drop at
+       the slices was 3.0% on VDD and 3.2% on VSS.
+     - high
+     - The IR check is fed from the bumps' pads. M8 is 2.0 um wide at a
+       5 um pitch, M9 2.0 um at 12.5 um, and the slices' M7 straps stand
+       at 2.4 um (1.76% and 1.54% on the routed layout with the grid
+       rebuilt).
+     - The top's sign-off IR check; run record outline_2to1
+   * - R20
+     - The channels' rows are under 14 um wide, where the tap placer puts
+       no taps beside a macro, and repeaters stand in them.
+     - medium
+     - None needed: each channel row is closed at both ends by end caps,
+       which are the tap cell, so every row holds a tap. The floorplan
+       check now counts rows without a tap.
+     - Floorplan check (fails on a DEF with one channel row's end caps
+       removed)
+   * - R21
+     - The outline fixed at RTL freeze was 1.64:1, outside the
+       specification's own reading of about 2:1, and a later outline
+       replaced it.
+     - low
+     - The specification records the change and its reason (the tag
+       macros moved into the slice's centre) with the new derivation.
+     - Floorplan check (aspect 1.8 to 2.2)
+   * - R22
+     - The decoder lanes' 47.5% of the cell area fits in at most 82.5 um of
+       the reshaped slice's height, not the 89 um given.
+     - low
+     - The figure is taken from the reshaped slice's floorplan (48.4%,
+       south of y = 85.3 um). Placement is unaffected, since the lanes
+       have no region.
+     - Slice floorplan log
 
 2 Model checking
 ================
