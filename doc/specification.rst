@@ -433,9 +433,9 @@ M1-M2  0.018       0.54        rails on the rows
 M5     0.120       5.4         band straps
 M6     0.288       5.4         band straps
 M7     0.544       10.8        over the whole core
-M7     0.544       3.6         over the slices, onto their M6 pins
-M8     1.600       10.0        mesh
-M9     1.600       25.0        mesh and supply pins
+M7     0.544       2.4         over the slices, onto their M6 pins
+M8     2.000       6.0         mesh
+M9     2.000       6.0         mesh and supply pins
 =====  ==========  ==========  ==========================================
 
 The band's M6 strap pairs are offset so that the slices' north edge falls
@@ -443,9 +443,14 @@ midway between two pairs. With a pair 0.1 um above that edge, the slices' M7
 straps, which reach out to the M8 strap above the edge, met the band's M7
 straps over one M6 strap, and the router found 176 V6 cut spacing faults.
 
-Each slice draws 86.6 mW through the M7 straps over it. With M8 at a 25 um
-pitch and no M7 straps of the slices' own, the top's drop at slice 3 was 3.9%,
-and with M8 at 10 um 2.8% (run record top_bank_regions).
+Each slice draws 86.6 mW through the M7 straps over it, and the drop is
+largest at the slices. Fed from the bumps, the grid of the first 2:1 layout
+(M7 at 3.6 um over the slices, M8 1.6 um wide at 10 um, M9 1.6 um at 25 um)
+dropped 3.0% on VDD and 3.2% on VSS. Rebuilt on that routed layout, the drop
+fell little with M9 alone at twice the density (2.9% and 3.0%), and most
+with M8 and the slices' M7 straps. The straps above are the result (run
+record outline_2to1). M8 and M9 carry no signals, and their 1.0 um gaps are
+the least that the technology allows between straps 2.0 um wide.
 
 10.2 Slice
 ----------

@@ -4,19 +4,19 @@ tmu_slice,bench_hit_samples_per_cycle,4
 tmu_slice,bench_latency_corner_cycles,23
 tmu_slice,bench_latency_edge_cycles,23
 tmu_slice,bench_latency_interior_cycles,23
-tmu_slice,cell_area_um2,9221.81
-tmu_slice,core_area_um2,14013
-tmu_slice,die_area_um2,20823.5
+tmu_slice,cell_area_um2,9056.03
+tmu_slice,core_area_um2,13678
+tmu_slice,die_area_um2,20815
 tmu_slice,excepted_endpoints,652
 tmu_slice,exceptions,8
-tmu_slice,hold_slack_ns,0.004122
+tmu_slice,hold_slack_ns,0.008872
 tmu_slice,max_delays_ns,3.214
 tmu_slice,period_ns,0.714
-tmu_slice,power_mw,86.6095
-tmu_slice,setup_slack_ns,0.0143
+tmu_slice,power_mw,86.2786
+tmu_slice,setup_slack_ns,0.030574
 tmu_slice,synth_cells,51055
 tmu_slice,timed_endpoints,40177
-tmu_slice,wire_length_um,648947
+tmu_slice,wire_length_um,553250
 tmu_top,bench_corner_samples_per_cycle,4
 tmu_top,bench_hit_samples_per_cycle,4
 tmu_top,bench_latency_corner_cycles,23
