@@ -3,7 +3,7 @@
 .. Open items of the sign-off runs (generated)
 .. ============================================================================
 
-The open items below are the rows of ``signoff/pending`` at commit a15c0f076ec2, as
+The open items below are the rows of ``signoff/pending`` at commit 2f5144f8413d, as
 written by ``scripts/boundary_tables.py``, each with its figure and cause.
 
 +-------------------+--------------------------------------------------------------------------+
@@ -18,4 +18,8 @@ written by ``scripts/boundary_tables.py``, each with its figure and cause.
 | route_tmu_top_wns | routed top misses tex_clk by 6.3 ps on 3 endpoints in the flow's final   |
 |                   | report; the ECO rounds ended on three that lost and were taken back (the |
 |                   | sign-off run reads the routed layout on its own extraction)              |
++-------------------+--------------------------------------------------------------------------+
+| tmu_top:slack     | routed top misses tex_clk by 7.3 ps at SS in func mode on 1 endpoint,    |
+|                   | the block bus from bank 3's bus register to slice 0's blk_data pins;     |
+|                   | hold passes                                                              |
 +-------------------+--------------------------------------------------------------------------+
