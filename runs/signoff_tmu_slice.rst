@@ -1,5 +1,63 @@
-Sign-off run of tmu_slice
-=========================
+Sign-off runs of tmu_slice
+==========================
+
+1. The 2:1 slice
+----------------
+
+Verdict lines of ``signoff run signoff/tmu_slice.toml --record`` on the
+reshaped slice (layout of commit a15c0f0, built from commit 44a8654's flow,
+whose slice inputs are unchanged since), copied from its console output
+(signoff 1.6d, 16 min 51 s). The run before it, on the layout of commit
+789574d, passed every check but ``record``, whose figures still held the old
+outline's (setup 14.3 ps, wire length 648,950 um); this run wrote them anew::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 1 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 34 s
+    PASS  size         2 of 2 items passed, 44 s
+    PASS  grid         7 of 7 items passed, 46 s
+    PASS  structure    6 of 6 items passed, 51 s
+    PASS  bench        11 of 11 items passed, 134 s
+    PASS  equiv        6 of 6 items passed, 134 s
+    PASS  macros       11 of 11 items passed, 135 s
+    PASS  crossings    4 of 4 items passed, 136 s
+    PASS  coverage     3 of 3 items passed, 144 s
+    PASS  lvs          7 of 7 items passed, 239 s
+    PASS  parasitics   3 of 3 items passed, 278 s
+    PASS  electrical   13 of 13 items passed, 281 s
+    PASS  slack        42 of 42 items passed, 285 s
+    PASS  corners      11 of 11 items passed, 285 s
+    PASS  routing      6 of 6 items passed, 398 s
+    PASS  drc          3 of 3 items passed, 537 s
+    PASS  gatesim      16 of 16 items passed, 540 s
+    PASS  mutants      2 of 2 items passed, 595 s
+    PASS  power        3 of 3 items passed, 713 s
+    PASS  ir           2 of 2 items passed, 768 s
+    PASS  rtl          7 of 7 items passed, 995 s
+    PASS  exceptions   3 of 3 items passed, 1001 s
+    PASS  constrained  19 of 19 items passed, 1001 s
+    PASS  clocks       10 of 10 items passed, 1001 s
+    PASS  sdc          20 of 20 items passed, 1002 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    figures: bench_hit_samples_per_cycle=4 bench_latency_interior_cycles=23 bench_latency_edge_cycles=23 
+                bench_latency_corner_cycles=23 bench_corner_samples_per_cycle=4 synth_cells=51055 die_area_um2=20815 
+                core_area_um2=13678 cell_area_um2=9056 wire_length_um=5.5325e+05 power_mw=86.279 period_ns=0.714 
+                setup_slack_ns=0.030574 hold_slack_ns=0.008872 timed_endpoints=40177 exceptions=8 excepted_endpoints=652 
+                max_delays_ns=3.214
+    SIGNOFF PASS tmu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The IR check fed each rail over the slice's M6 pins and solved 0.86% (6.0 mV),
+against the slice's 1.0% share. Port register skew was 15.4 ps and clock slew
+32.7 ps at TT.
+
+2. Earlier runs
+---------------
 
 Verdict lines of ``signoff run signoff/tmu_slice.toml --record``, copied from its
 console output (signoff 1.6d). The run was made again on the final layout of
