@@ -22,16 +22,16 @@ tmu_top,bench_hit_samples_per_cycle,4
 tmu_top,bench_latency_corner_cycles,23
 tmu_top,bench_latency_edge_cycles,23
 tmu_top,bench_latency_interior_cycles,23
-tmu_top,cell_area_um2,13120.7
-tmu_top,core_area_um2,136337
-tmu_top,die_area_um2,137986
-tmu_top,excepted_endpoints,3488
-tmu_top,exceptions,20
-tmu_top,hold_slack_ns,0.008077
+tmu_top,cell_area_um2,13157.7
+tmu_top,core_area_um2,136216
+tmu_top,die_area_um2,137892
+tmu_top,excepted_endpoints,3480
+tmu_top,exceptions,18
+tmu_top,hold_slack_ns,0.006122
 tmu_top,max_delays_ns,14.642
 tmu_top,period_ns,0.714
-tmu_top,power_mw,464.71
-tmu_top,setup_slack_ns,-0.003249
+tmu_top,power_mw,463.654
+tmu_top,setup_slack_ns,-0.007323
 tmu_top,synth_cells,69845
 tmu_top,timed_endpoints,78758
-tmu_top,wire_length_um,1.03499e+06
+tmu_top,wire_length_um,1.08992e+06

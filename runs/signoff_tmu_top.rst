@@ -1,5 +1,84 @@
-Sign-off run of tmu_top
-=======================
+Sign-off runs of tmu_top
+========================
+
+1. The 2:1 top
+--------------
+
+Verdict lines of ``signoff run signoff/tmu_top.toml --record`` on the layout
+of commit a15c0f0 (grid with M8 and M9 at 2.0 um on a 6 um pitch and the
+slices' M7 straps at 2.4 um, IR fed from the bumps), copied from its console
+output (signoff 1.6d, 33 min 48 s), with the slice's run of the same build
+beside it. The row for the setup miss was added to ``signoff/pending`` while
+the run went on, so the run's verdict reads FAIL where the committed pending
+list makes it OPEN::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 1 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 53 s
+    PASS  size         2 of 2 items passed, 58 s
+    PASS  structure    7 of 7 items passed, 68 s
+    PASS  bench        13 of 13 items passed, 86 s
+    PASS  grid         7 of 7 items passed, 114 s
+    PASS  coverage     5 of 5 items passed, 128 s
+    PASS  equiv        6 of 6 items passed, 161 s
+    PASS  crossings    6 of 6 items passed, 179 s
+    PASS  parasitics   3 of 3 items passed, 306 s
+    PASS  electrical   13 of 13 items passed, 307 s
+    FAIL  slack        41 of 42 items passed, 332 s
+            fail setup/func/SS: -0.007323 ns (at least 0), u_ccache.u_cbank3.blk_data[103]$_DFF_P_/QN to u_slice0/blk_data[487]; 1 of 39115 endpoints miss, by 0.007323 ns in all
+    PASS  gatesim      16 of 16 items passed, 412 s
+    PASS  corners      11 of 11 items passed, 422 s
+    PASS  macros       15 of 15 items passed, 422 s
+    PASS  mutants      3 of 3 items passed, 448 s
+    PASS  rtl          6 of 6 items passed, 454 s
+    PASS  power        5 of 5 items passed, 596 s
+    PASS  lvs          7 of 7 items passed, 637 s
+    PASS  ir           2 of 2 items passed, 1033 s
+    PASS  routing      6 of 6 items passed, 1056 s
+    PASS  drc          3 of 3 items passed, 1659 s
+    PASS  exceptions   3 of 3 items passed, 2011 s
+    PASS  constrained  19 of 19 items passed, 2012 s
+    PASS  clocks       22 of 22 items passed, 2012 s
+    PASS  sdc          22 of 22 items passed, 2012 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL tmu_top (not signed off): 28 passed; failed: slack; not applicable: frozen, antenna, rebuilt, faults, record
+
+The run before it, on the layout of commit 789574d (M8 at 1.6 um on 10 um, M9
+at 1.6 um on 25 um, the slices' M7 at 3.6 um), passed setup (+25.3 ps), hold,
+slew, port register skew and the DRC deck, and failed the IR check fed from
+the bumps::
+
+    FAIL  ir           0 of 2 items passed, 844 s
+            fail drop/VDD: 3.0031 % (at most 2), 21 mV at u_slice1 (188.667, 148.857)
+            fail drop/VSS: 3.1776 % (at most 2), 22.2 mV at u_slice0 (60.315, 151.173)
+
+The grid was then rebuilt on that routed layout, and the sign-off command's
+own IR scripts were run on it, one variant at a time (per cent, VDD and
+VSS):
+
+=================================================  ===========  ===========
+Upper grid                                         VDD          VSS
+=================================================  ===========  ===========
+M8 1.6/10, M9 1.6/25, slices' M7 at 3.6 (layout)   3.00         3.18
+M9 2.0 um at 12.5 um                               2.88         3.04
+M8 2.0 um at 8 um                                  2.46         2.59
+M8 2.0 um at 5 um                                  1.81         2.08
+M8 at 5, M9 at 12.5, slices' M7 at 2.4             1.76         1.54
+M8 2.0 um at 6 um, M9 2.0 um at 6 um, M7 at 2.4    1.87         1.65
+=================================================  ===========  ===========
+
+M8 with 0.5 um gaps gave 106 router faults on M8 (the technology wants 1.0 um
+between straps this wide), so the last row was built. Its setup miss at
+sign-off is one endpoint of the block bus from bank 3 to slice 0.
+
+2. Earlier runs
+---------------
 
 Verdict lines of ``signoff run signoff/tmu_top.toml --record``, copied from its
 console output (layout of commit 46127cb, signoff 1.6d), with long lines
