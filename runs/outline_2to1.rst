@@ -79,6 +79,7 @@ M6 offset                   top           -85.5       +3.5        +5.8        0
 Last setup pass             top           +18.7       +6.3        +6.6        0
 Memory rails                slice         +24.1       +29.6       +9.2        0
 Memory rails                top           +21.6       +8.8        +5.6        0
+Upper grid for the bumps     top           +23.5       -6.3        +6.3        0
 ==========================  ============  ==========  ==========  ==========  ===========
 
 The ECO rounds of the last top took the extracted slack from -103.5 ps (after
@@ -90,3 +91,17 @@ up to +14.2 ps.
 The floorplan check fails the layout of commit 12568e6 on the aspect rule::
 
     FAIL tmu_top: die aspect 1.641:1, target 1.8 to 2.2
+
+5. Upper grid
+-------------
+
+The top's sign-off run on the memory-rail layout failed IR drop once the
+check was fed from the bumps (3.0% on VDD, 3.2% on VSS, run record
+signoff_tmu_top, with the grid variants tried). The grid now has M8 and M9 at
+2.0 um on a 6 um pitch and the slices' M7 straps at 2.4 um. The first try at
+M8 with 0.5 um gaps stopped at detailed routing with 106 M8 spacing faults
+between the rails' straps, since the technology wants 1.0 um beside straps
+this wide. With the final grid the placed top kept +23.5 ps, and the ECO
+rounds ended at -6.3 ps on three endpoints, after three rounds that lost and
+were taken back; sign-off reads -7.3 ps on one endpoint, the block bus from
+bank 3 to slice 0.

@@ -63,3 +63,5 @@ outline_m6_offset,tmu_top,final,3.5,0.0,5.8,not kept,0,not kept,not kept,outline
 outline_last_setup_pass,tmu_top,final,6.3,0.0,6.6,0.0981,0,13228.7,75.99,outline_2to1.rst
 outline_memory_rails,tmu_slice,final,29.6,0.0,9.2,0.0989,0,9110.5,74.71,outline_2to1.rst
 outline_memory_rails,tmu_top,final,8.8,0.0,5.6,0.0981,0,13547.1,76.22,outline_2to1.rst
+outline_upper_grid,tmu_top,final,-6.3,-10.6,6.3,0.0981,0,13157.7,75.94,outline_2to1.rst
+outline_m8_half_micron_gaps,tmu_top,8_eco (stopped),not kept,not kept,not kept,not kept,106,not kept,not kept,outline_2to1.rst
