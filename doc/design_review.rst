@@ -192,8 +192,8 @@ testbench (``+test=NAME``), the Murphi models, or project scripts.
      - high
      - The IR check is fed from the bumps' pads. M8 is 2.0 um wide at a
        5 um pitch, M9 2.0 um at 12.5 um, and the slices' M7 straps stand
-       at 2.4 um (1.76% and 1.54% on the routed layout with the grid
-       rebuilt).
+       at 2.4 um (1.65% on the worst rail at sign-off, layout of commit
+       a15c0f0).
      - The top's sign-off IR check; run record outline_2to1
    * - R20
      - The channels' rows are under 14 um wide, where the tap placer puts

@@ -154,9 +154,9 @@ specification, section 5.2).
 
 The block has one supply net, VDD, with VSS as its return, so both rails
 carry the same current. At the hit workload of the testbench the whole block
-drew 464.71 mW at the typical corner, counting each slice at the 86.61 mW of
-the slice's own run (Sign-off run of tmu_top, layout of commit 46127cb, and
-Sign-off run of tmu_slice). These figures rest on the typical-only SRAM
+drew 463.65 mW at the typical corner, counting each slice at the 86.28 mW of
+the slice's own run (Sign-off runs of tmu_top and tmu_slice, layouts of
+commit a15c0f0). These figures rest on the typical-only SRAM
 views and are estimates.
 
 The 3% static drop limit of each rail is shared between the levels, 1.0% for
@@ -164,19 +164,18 @@ the slice and 2.0% for the top (specification, section 10.1). The budget
 covers the block from its M9 pins inward, so any drop in the chip's grid
 ahead of those pins is outside it. The measured drops are listed below.
 
-=======  =====  ==========  ==========  ==============================================
-Level    Share  VDD         VSS         Run
-=======  =====  ==========  ==========  ==============================================
-slice    1.0%   0.99%       0.72%       slice sign-off run (README, status table)
-top      2.0%   1.49%       1.74%       Sign-off run of tmu_top, layout of 46127cb
-=======  =====  ==========  ==========  ==============================================
+=======  =====  ==========================  ==============================================
+Level    Share  Worst rail                  Run
+=======  =====  ==========================  ==============================================
+slice    1.0%   0.86%                       Sign-off run of tmu_slice, layout of a15c0f0
+top      2.0%   1.65%                       Sign-off run of tmu_top, layout of a15c0f0
+=======  =====  ==========================  ==============================================
 
-The specification computes the top's drop with feed points at a 50 um bump
-pitch for each rail (section 10.1). The top's sign-off configuration names no
-feed points of its own, so the sign-off command fed each rail over the whole
-length of its M9 pins, and the top's figures above assume that the chip
-supplies every M9 strap along its length. The drop with bumps at a 50 um pitch
-has not been run.
+The top's drop is computed with each rail fed from bumps at a 50 um pitch in
+both directions, the rails in a checkerboard 25 um apart, each bump's 16 um
+pad feeding the nearest M9 strap of its rail at five points
+(``signoff/tmu_top.bumps.toml``, specification section 10.1). The chip's bump
+map must give at least this feed.
 
 6 Scan
 ======
@@ -236,6 +235,6 @@ of them against the netlist.
 
 The top is not signed off. Its open items, with their figures, are the list
 in ``signoff/pending``, whose figures come from the sign-off run of tmu_top on
-the layout of commit 46127cb and from the flow's own reports.
+the layout of commit a15c0f0 and from the flow's own reports.
 
 .. include:: generated/open_items.rst
