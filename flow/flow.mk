@@ -28,8 +28,10 @@ FLOW_COMMON := $(FLOW_DIR)/lib/common.tcl $(FLOW_DIR)/lib/timing.tcl $(FLOW_DIR)
 # A stage reruns when the checksum of its scripts, settings, netlist,
 # constraints or kit copy changes, when a setting is overridden on the command
 # line, or when the stage before it was rebuilt. Touching a file without
-# changing it leaves the database alone. Built inputs are made first, so that
-# a fresh build can sum them.
+# changing it leaves the database alone: the netlist and the slice's views
+# are summed, not dated, so a synthesis run that writes the same netlist
+# again (both levels read one list of sources) redoes no stage. Built inputs
+# are made first, so that a fresh build can sum them.
 KIT_SUM ?= $(PLATFORM_DIR).sum
 
 define sum_rule
@@ -44,7 +46,7 @@ endef
 define stage_rules
 $(call sum_rule,$(1),$(2),$(3),$(4),$(5))
 
-$(1)/$(2).odb: $(1)/$(2).sum $(6)
+$(1)/$(2).odb: $(1)/$(2).sum $(filter %.odb,$(6)) | $(filter-out %.odb,$(6))
 	@$(MAKE) --no-print-directory -f $(FLOW_DIR)/stage.mk NUM_CORES=$(NUM_CORES) LEVEL=$(4) STAGE=$(2) SCRIPT=$(3) \
 	  NETLIST=$($(4)_NETLIST) SDC_FILE=$($(4)_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS_$(4))
 
