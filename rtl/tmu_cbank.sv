@@ -15,9 +15,10 @@ module tmu_cbank
   output logic [3:0]   req_ready,
   input  logic [143:0] req_addr,
 
-  // Block bus
+  // Block bus: one copy of the bus register for slices 0 and 1 ([127:0])
+  // and one for slices 2 and 3 ([255:128])
   output logic [3:0]   blk_valid,
-  output logic [127:0] blk_data,
+  output logic [255:0] blk_data,
   output logic         blk_error,
 
   // Misses toward the fill unit
@@ -345,20 +346,28 @@ module tmu_cbank
   // --------------------------------------------------------------------------
   // Bus register
   // --------------------------------------------------------------------------
-  logic bus_load;
-  logic bus_clk;
+  // The bus runs the width of the die, from the bank to all four slices. It
+  // leaves from two copies of the register, each with its own clock gate, so
+  // that each copy is placed between the bank and its pair of slices and no
+  // net spans the die. Both copies load the same value in the same cycle.
+  logic       bus_load;
+  logic [1:0] bus_clk;
+  logic [127:0] bus_next;
 
   assign bus_load = lookup_valid | forward;
+  assign bus_next = forward ? fill_data : data_rdata;
 
-  tmu_clock_gate u_bus_gate (
-    .clk         (clk),
-    .enable      (bus_load),
-    .test_enable (scan_en),
-    .clk_gated   (bus_clk)
-  );
+  for (genvar c = 0; c < 2; c++) begin : g_bus
+    tmu_clock_gate u_bus_gate (
+      .clk         (clk),
+      .enable      (bus_load),
+      .test_enable (scan_en),
+      .clk_gated   (bus_clk[c])
+    );
 
-  always_ff @(posedge bus_clk) begin
-    blk_data <= forward ? fill_data : data_rdata;
+    always_ff @(posedge bus_clk[c]) begin
+      blk_data[128*c +: 128] <= bus_next;
+    end
   end
 
   always_ff @(posedge clk) begin

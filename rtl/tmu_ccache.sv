@@ -18,9 +18,10 @@ module tmu_ccache
   output logic [15:0]  blkreq_ready,
   input  logic [575:0] blkreq_addr,
 
-  // Block buses
+  // Block buses: [511:0] to slices 0 and 1, [1023:512] to slices 2 and 3,
+  // bank p at 128p within each
   output logic [15:0]  blk_valid,
-  output logic [511:0] blk_data,
+  output logic [1023:0] blk_data,
   output logic [3:0]   blk_error,
 
   // Invalidate and errors
@@ -103,7 +104,7 @@ module tmu_ccache
     .req_ready    (bank_req_ready[3:0]),
     .req_addr     (bank_req_addr[143:0]),
     .blk_valid    (bank_blk_valid[3:0]),
-    .blk_data     (blk_data[127:0]),
+    .blk_data     ({blk_data[639:512], blk_data[127:0]}),
     .blk_error    (blk_error[0]),
     .send_request (send_request[3:0]),
     .slot_addr    (slot_addr[143:0]),
@@ -125,7 +126,7 @@ module tmu_ccache
     .req_ready    (bank_req_ready[7:4]),
     .req_addr     (bank_req_addr[287:144]),
     .blk_valid    (bank_blk_valid[7:4]),
-    .blk_data     (blk_data[255:128]),
+    .blk_data     ({blk_data[767:640], blk_data[255:128]}),
     .blk_error    (blk_error[1]),
     .send_request (send_request[7:4]),
     .slot_addr    (slot_addr[287:144]),
@@ -147,7 +148,7 @@ module tmu_ccache
     .req_ready    (bank_req_ready[11:8]),
     .req_addr     (bank_req_addr[431:288]),
     .blk_valid    (bank_blk_valid[11:8]),
-    .blk_data     (blk_data[383:256]),
+    .blk_data     ({blk_data[895:768], blk_data[383:256]}),
     .blk_error    (blk_error[2]),
     .send_request (send_request[11:8]),
     .slot_addr    (slot_addr[431:288]),
@@ -169,7 +170,7 @@ module tmu_ccache
     .req_ready    (bank_req_ready[15:12]),
     .req_addr     (bank_req_addr[575:432]),
     .blk_valid    (bank_blk_valid[15:12]),
-    .blk_data     (blk_data[511:384]),
+    .blk_data     ({blk_data[1023:896], blk_data[511:384]}),
     .blk_error    (blk_error[3]),
     .send_request (send_request[15:12]),
     .slot_addr    (slot_addr[575:432]),

@@ -279,7 +279,7 @@ module tmu_top (
   logic [15:0]  blkreq_ready;
   logic [575:0] blkreq_addr;
   logic [15:0]  blk_valid;
-  logic [511:0] blk_data;
+  logic [1023:0] blk_data;    // [511:0] to slices 0 and 1, [1023:512] to 2 and 3
   logic [3:0]   blk_error;
   logic [3:0]   res_valid;
   logic [3:0]   res_ready;
@@ -471,7 +471,7 @@ module tmu_top (
     .blkreq_ready   (blkreq_ready[3:0]),
     .blkreq_addr    (blkreq_addr[143:0]),
     .blk_valid      (blk_valid[3:0]),
-    .blk_data       (blk_data),
+    .blk_data       (blk_data[511:0]),
     .blk_error      (blk_error),
     .inval_req      (slice_inval_req),
     .inval_done     (slice_inval_done[0]),
@@ -504,7 +504,7 @@ module tmu_top (
     .blkreq_ready   (blkreq_ready[7:4]),
     .blkreq_addr    (blkreq_addr[287:144]),
     .blk_valid      (blk_valid[7:4]),
-    .blk_data       (blk_data),
+    .blk_data       (blk_data[511:0]),
     .blk_error      (blk_error),
     .inval_req      (slice_inval_req),
     .inval_done     (slice_inval_done[1]),
@@ -537,7 +537,7 @@ module tmu_top (
     .blkreq_ready   (blkreq_ready[11:8]),
     .blkreq_addr    (blkreq_addr[431:288]),
     .blk_valid      (blk_valid[11:8]),
-    .blk_data       (blk_data),
+    .blk_data       (blk_data[1023:512]),
     .blk_error      (blk_error),
     .inval_req      (slice_inval_req),
     .inval_done     (slice_inval_done[2]),
@@ -570,7 +570,7 @@ module tmu_top (
     .blkreq_ready   (blkreq_ready[15:12]),
     .blkreq_addr    (blkreq_addr[575:432]),
     .blk_valid      (blk_valid[15:12]),
-    .blk_data       (blk_data),
+    .blk_data       (blk_data[1023:512]),
     .blk_error      (blk_error),
     .inval_req      (slice_inval_req),
     .inval_done     (slice_inval_done[3]),
