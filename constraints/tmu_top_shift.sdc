@@ -110,9 +110,10 @@ set_false_path -hold -from [get_clocks tex_clk] -to [get_clocks apb_clk]
 set_input_delay {*}$tex -max 500 [get_ports scan_en]
 set_input_delay {*}$tex -min 100 [get_ports scan_en]
 
-# The resets stay asynchronous on the tester and reach the flops through the
-# synchronizers' bypass, so each is bounded by half the shift period and has
-# no hold check. Given the data inputs' budget as tester inputs, they missed
-# the bound into the valid and ready ports by up to 354 ps at SS.
-set_max_delay 2500 -ignore_clock_latency -from [get_ports {tex_rst_n fab_rst_n apb_rst_n}]
-set_false_path -hold -from [get_ports {tex_rst_n fab_rst_n apb_rst_n}]
+# The tester holds every reset deasserted (high) while the chains shift, as
+# the specification's scan section says, so no reset edge is timed in this
+# mode. With the resets left free and only a bound from the ports, the four
+# flops that the bypass feeds from them (the band reset copies, rready's
+# register and tex_alive) were endpoints without a clocked start in flat
+# timing.
+set_case_analysis 1 [get_ports {tex_rst_n fab_rst_n apb_rst_n}]

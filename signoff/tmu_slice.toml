@@ -99,9 +99,3 @@ scheme = "reset"
 from   = ["tex_rst_n"]
 modes  = ["func"]
 reason = "asserted asynchronously and released by the slice's own reset synchronizer"
-
-[[crossing]]
-scheme = "other"
-from   = ["tex_rst_n"]
-modes  = ["shift"]
-reason = "test_mode bypasses the reset synchronizer, and the tester holds the reset still while the chains shift"

@@ -90,12 +90,6 @@ modes  = ["func"]
 reason = "each reset is asserted asynchronously and released by a synchronizer of its own domain"
 
 [[crossing]]
-scheme = "other"
-from   = ["tex_rst_n", "fab_rst_n", "apb_rst_n"]
-modes  = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, and the tester holds the resets still while the chains shift"
-
-[[crossing]]
 scheme = "synchroniser"
 from   = ["u_apb_slave.xfer_req", "u_apb_regs.xfer_ack"]
 reason = "four-phase APB request into tex_clk and its acknowledge back, each through a two-stage synchronizer"
