@@ -86,6 +86,10 @@ An arbiter picks one head, and every head in the other queues with the same
 block address is served by the same read, so the four samples of a quad that
 share a block cost one read. The bank reads tag and data in one cycle,
 compares, and drives its 128-bit block bus with one valid bit for each slice.
+The bus register has two copies, each with its own clock gate, loaded with
+the same value in the same cycle: one drives slices 0 and 1, the other
+slices 2 and 3, so that each copy is placed between the bank and its pair
+of slices and no bus net spans the die.
 The row and the tag of the winning head are both registered with the read,
 so the compare starts at the tag macro's outputs. A miss goes to the fill
 unit, which registers the banks' requests before it picks one and reads the
@@ -284,9 +288,11 @@ In shift mode the tester drives scan_en, the resets and the data inputs on
 the shift clocks. It changes scan_en between 100 and 500 ps after a rising
 edge of tex_clk, with fab_clk and apb_clk rising on the same edge in that
 cycle, and the new value must settle at every scan flip-flop and clock gate
-before the next edge. It holds each reset still while the chains shift, and
-through the synchronizers' bypass a reset reaches the flip-flops directly, so
-each reset is bounded by half the shift period. The shift SDCs carry these budgets.
+before the next edge. It holds each reset deasserted (high) from before the
+first shift clock to after the last, so no reset edge is timed in shift mode:
+the shift SDCs carry the scan_en budget and hold the reset ports at 1.
+Through the synchronizers' bypass a reset reaches the flip-flops directly, so
+a reset applied between patterns needs the shift clocks stopped.
 Sign-off holds scan_en at 1, and flat timing frees it so that shift and
 functional paths are timed together at the shift clocks. Layout times the
 functional clocks with scan_en free and its hold budget of 100 ps, so hold
@@ -394,8 +400,12 @@ than with one group under each slice (run record top_route).
 Each compressed bank's logic is a placement region around its own macro
 group, 20 um to each side (BANK_REGION_MARGIN), in the south band. Its
 registers, the logic that feeds them and the logic that they drive belong to
-it, except the block bus registers, which stay free so that each can stand
-between its macros and the four slices that it drives. The placer keeps other
+it, except the block bus registers, which stay free so that each copy can
+stand between its macros and the pair of slices that it drives. With one
+register per bank driving all four slices, the bus from bank 3 to slice 0
+ran about 330 um and missed setup by 7.3 ps at sign-off; with a copy per
+pair of slices the bus is no longer the top's worst path (run record
+top_bus_copies). The placer keeps other
 cells out of a region, so the regions leave the middle of the band to the
 fill unit, the AXI master and the APB block. Without them the banks' logic
 gathered at the middle, and the outer banks' tag outputs ran about 200 um to
@@ -495,7 +505,9 @@ change needs a reason from a report, a review or a failing test. The top's
 sign-off crossing check gave two: the band reset copies' bypass is now the
 cell pair ``tmu_reset_mux`` (section 7), and the AXI read data register
 takes its enable from rready's register. Neither changes a port's behaviour
-outside the first cycle of a fab_clk reset.
+outside the first cycle of a fab_clk reset. The top's sign-off setup check
+gave a third: each compressed bank's bus register has a copy for each pair
+of slices (section 2.3), which changes no port's behaviour or latency.
 
 The die is a rectangle of about 2:1, read as 1.8:1 to 2.2:1, which the
 floorplan check holds. The outline first fixed at the freeze was 1.64:1,
@@ -523,14 +535,17 @@ North band             32.67 um              8,213.5 um2 of north-band cells at 
                                              core width (32.63 um), rounded up to rows
 South band             62.10 um              42.0 um macros flush with the core's south
                                              edge, one 2.0 um halo, and a strip of 18.09 um
-                                             for 2,253.1 um2 of south-band cells at 25%,
-                                             rounded up to rows
+                                             for 2,428.0 um2 of south-band cells at 27%
+                                             (2,253.1 um2 at 25% before the bus register
+                                             copies), rounded up to rows
 Top core height        270.54 um             south band, slice die height, north band
 Top die                505.656 x 272.70 um   core with 1.08 um margins (137,892 um2, 1.85:1)
 =====================  ====================  ==================================================
 
 The die areas stay within the specification's goals of 21,000 um2 for the
-slice and 138,000 um2 for the top. A second halo under the memory row, which
+slice and 138,000 um2 for the top. With the bus register copies' 175 um2
+at the old 25%, the strip took one row more and the die 138,575 um2, over
+the goal; at 27% it keeps the outline of the freeze. A second halo under the memory row, which
 stands flush with the core's edge, would have made the top 138,904 um2.
 
 11 Size
