@@ -110,15 +110,22 @@ coverage:
 	THREADS=$(THREADS) sh tests/coverage.sh $(COVERAGE_DIR)
 
 # Every level from a clean checkout to GDS, the sign-off command on each, one
-# at a time, and the project's own checks of what the command leaves out
+# at a time, and the project's own checks of what the command leaves out. A
+# failed level does not stop the rest, and the target fails at the end.
 SIGNOFF_CHECKS := scan-shift xcheck flat-timing level-targets check-floorplan cell-counts check-256x128 bump-sources
+
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the runs (a release
+# run does so after a change that moved the figures).
+SIGNOFF_FLAGS ?=
 
 signoff:
 	$(MAKE) synth gds slice-views
 	$(MAKE) equiv
-	signoff run signoff/tmu_slice.toml
-	signoff run signoff/tmu_top.toml
-	$(MAKE) -k $(SIGNOFF_CHECKS)
+	@status=0; \
+	  signoff run signoff/tmu_slice.toml $(SIGNOFF_FLAGS) || status=1; \
+	  signoff run signoff/tmu_top.toml $(SIGNOFF_FLAGS) || status=1; \
+	  $(MAKE) -k $(SIGNOFF_CHECKS) || status=1; \
+	  exit $$status
 
 scan-shift: build/tmu_slice/final.v build/tmu_top/final.v
 	sh tests/scan_shift.sh tmu_slice build/tmu_slice/final.v build/tmu_slice/scan_chains.txt
