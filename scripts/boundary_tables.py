@@ -312,7 +312,10 @@ def main():
         "written by ``scripts/boundary_tables.py``, each with its figure and cause.",
         "",
     ]
-    lines += wrapped_table(["Key", "Figure and cause"], pending, 72)
+    if pending:
+        lines += wrapped_table(["Key", "Figure and cause"], pending, 72)
+    else:
+        lines += [f"``{args.pending}`` lists no open item.", ""]
     with open(args.open_items, "w") as stream:
         stream.write("\n".join(lines).rstrip() + "\n")
     print(f"boundary tables: wrote {args.out} ({len(signals)} ports, {len(chains)} chains) "
