@@ -92,6 +92,7 @@
       "+test=misses +seed=3",
       "+test=seams +seed=5",
       "+test=invalidate +seed=7",
+      "+test=drain +seed=17",
       "+test=errors +seed=11",
       "+test=resets +seed=13"
     ]

@@ -166,6 +166,8 @@ module tmu_tb;
     int             group;
     bit             measure;
     bit             timed;
+    bit             either;
+    bit [3:0][31:0] alternate;
   } request_t;
 
   typedef struct {
@@ -177,6 +179,8 @@ module tmu_tb;
     int              group;
     bit              measure;
     bit              timed;
+    bit              either;
+    bit [3:0][31:0]  alternate;
   } expected_t;
 
   request_t  request_queue [$];
@@ -264,6 +268,8 @@ module tmu_tb;
     item.group    = request_current.group;
     item.measure  = request_current.measure;
     item.timed    = request_current.timed;
+    item.either   = request_current.either;
+    item.alternate = request_current.alternate;
     item.kind     = 0;
     for (int lane = 0; lane < 4; lane++) begin
       footprint = make_footprint(descriptors[item.sample[lane][49:47]], item.sample[lane]);
@@ -304,7 +310,7 @@ module tmu_tb;
     end
     for (int lane = 0; lane < 4; lane++) begin
       got = rsp_texel[32*lane +: 32];
-      if (got !== item.texel[lane]) begin
+      if (got !== item.texel[lane] && !(item.either && got === item.alternate[lane])) begin
         report_error($sformatf("result %0d (tag %h) lane %0d: got %h expected %h; %s",
                                results_checked, item.tag, lane, got, item.texel[lane],
                                describe_sample(item.sample[lane])));
@@ -561,6 +567,8 @@ module tmu_tb;
     request.group   = group;
     request.measure = measure;
     request.timed   = timed;
+    request.either  = 1'b0;
+    request.alternate = '0;
     request_queue.push_back(request);
   endtask
 
@@ -1289,6 +1297,72 @@ module tmu_tb;
   endtask
 
   // ==========================================================================
+  // Test: invalidate against fills in flight
+  // ==========================================================================
+
+  // Footprints whose four texels lie in one block, so that a result is wholly
+  // from the old or wholly from the new memory
+  function automatic bit [63:0] one_block_sample(int descriptor);
+    bit [63:0] sample;
+    footprint_t footprint;
+    for (int attempt = 0; attempt < 200; attempt++) begin
+      sample    = sample_of_kind(descriptor, 0);
+      footprint = make_footprint(descriptors[descriptor], sample);
+      if (footprint.block[0] == footprint.block[1] && footprint.block[0] == footprint.block[2]
+          && footprint.block[0] == footprint.block[3]) begin
+        break;
+      end
+    end
+    return sample;
+  endfunction
+
+  // The blocks sit in the compressed cache with the old memory and miss the
+  // decoded caches. An INV_ALL then lands at each cycle of the same quad's
+  // fills, which may see either memory. Once INV_BUSY reads 0 the quad must
+  // see the new memory, so a fill that outlived the clear shows up as stale.
+  task automatic test_drain();
+    request_t request;
+
+    add_region(36'h0_2000_0000, 36'h0_20FF_FFFF, 64'h2222);
+    set_descriptor(1, 4, 36'h0_2000_0000);
+    axi_latency_min = 2;
+    axi_latency_max = 10;
+
+    for (int delay = 0; delay < 64; delay++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        request.sample[lane] = one_block_sample(1);
+      end
+      request.group   = 3;
+      request.measure = 1'b0;
+      request.timed   = 1'b0;
+      request.either  = 1'b0;
+      request_queue.push_back(request);
+      wait_group_idle(3);
+      invalidate(1);
+
+      // Rewrite the memory
+      for (int lane = 0; lane < 4; lane++) begin
+        request.alternate[lane] = sample_texel(descriptors[1], request.sample[lane]);
+      end
+      regions[0].seed = random64();
+
+      request.either = 1'b1;
+      fork
+        invalidate(2);
+        begin
+          wait_tex(delay);
+          request_queue.push_back(request);
+        end
+      join
+      wait_group_idle(3);
+
+      request.either = 1'b0;
+      request_queue.push_back(request);
+      wait_group_idle(3);
+    end
+  endtask
+
+  // ==========================================================================
   // Test: AXI and APB errors, aliasing, out-of-range fields
   // ==========================================================================
 
@@ -1612,6 +1686,7 @@ module tmu_tb;
       "misses":     test_misses();
       "seams":      test_seams();
       "invalidate": test_invalidate();
+      "drain":      test_drain();
       "errors":     test_errors();
       "resets":     test_resets();
       default:      report_error($sformatf("unknown test %s", test_name));
