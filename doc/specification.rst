@@ -599,6 +599,9 @@ misses            misses and fills under random AXI latency and back-pressure on
 seams             all twelve edges and eight corners with every rotation
 invalidate        both invalidates and descriptor reloads under traffic, with memory
                   rewritten between
+drain             an INV_ALL landing in each cycle of a fill from the compressed
+                  cache after the memory was rewritten, and the same quad requested
+                  again once INV_BUSY reads 0, which must see the new memory
 errors            AXI error responses, unexpected read IDs, APB errors, descriptors
                   that differ only in the top address bits
 resets            each reset alone in mid-traffic, an access in the first cycle after
