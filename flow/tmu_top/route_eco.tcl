@@ -42,8 +42,37 @@ if {[llength [info procs even_clock_trees]]} {
 # routed trees and the slices' pins 10 ps earlier, and the slices' registers
 # ended 52 ps after the top's on the mean. A pass that leaves a chain more
 # than 10 ps off is followed by another.
+#
+# Each block bus copy's clock gate is judged the same way, by the mean of its
+# 128 registers, and moved up the tree while they are more than 20 ps late,
+# about half the step that a move takes. With a gate for each copy, the
+# copies of banks 2 and 3 ended 45 to 64 ps after the top's register mean on
+# extracted wires, against a port register skew limit of 35.7 ps, and moving
+# every gate more than 10 ps late left two copies 40 ps early.
+proc bus_gate_errors {} {
+  set tex    [get_clocks tex_clk]
+  set target [mean_latency [tree_sinks $tex] $tex]
+  set errors {}
+  foreach inst [[block] getInsts] {
+    if {![regexp {^(u_ccache\.u_cbank\d)\.g_bus\\?\[(\d)\\?\]\.u_bus_gate\.u_icg$} [$inst getName] -> bank copy]} {
+      continue
+    }
+    set registers {}
+    for {set bit [expr {128 * $copy}]} {$bit < 128 * ($copy + 1)} {incr bit} {
+      lappend registers [get_pins "$bank.blk_data\[$bit\]\$_DFF_P_/CLK"]
+    }
+    set late [expr {[mean_latency $registers $tex] - $target}]
+    lappend errors [list [$inst getName]_clock_delay [list [$inst findITerm CLK]] $registers \
+      [expr {max(0.0, $late - 10.0)}]]
+  }
+  if {[llength $errors] != 8} {
+    error "found [llength $errors] block bus clock gates, not 8"
+  }
+  return $errors
+}
+
 for {set pass 1} {$pass <= 2} {incr pass} {
-  set errors [tree_errors]
+  set errors [concat [tree_errors] [bus_gate_errors]]
   set worst [tcl::mathfunc::max {*}[lmap entry $errors {expr {abs([lindex $entry 3])}}]]
   puts [format "eco: balance pass %d, worst chain %.1f ps off" $pass $worst]
   if {$worst <= 10.0} {
@@ -55,8 +84,9 @@ report_clocks 8_eco_balance
 
 # Rounds go on until setup keeps 5 ps in hand, because the final stage's
 # extraction read the third round of the first such run 2.7 ps slower than
-# the round's own. A round that loses is tried once more with a wider setup
-# margin before the rounds end.
+# the round's own. A round that loses is taken back and tried again with a
+# setup margin 15 ps wider, twice at most, before the rounds end: with the
+# bus gates balanced, the second loss ended the rounds 2.0 ps short.
 set round 1
 set margin 10
 set losses 0
@@ -82,10 +112,10 @@ while {$round <= 6 && ([worst_slack -max] < 5.0 || [worst_slack -min] < 0)} {
     set ::last_route $route_before
     puts [format "eco: round taken back, worse of both %.1f ps" [eco_score]]
     incr losses
-    if {$losses > 1} {
+    if {$losses > 2} {
       break
     }
-    set margin 25
+    set margin [expr {$margin + 15}]
     continue
   }
   if {$trials} {
