@@ -104,17 +104,20 @@ port is timed on its own clock with 1000 ps outside the block, input and
 output.
 
 The resets are bounded rather than timed to a clock. Each is asserted
-asynchronously, and the path from its port is bounded by one period of its
-own clock in functional mode and by 2500 ps in shift mode, with no hold
-check. The bounds are listed below.
+asynchronously, and in functional mode the path from its port is bounded by
+one period of its own clock, with no hold check. In shift mode the tester
+holds every reset deasserted (high) from before the first shift clock to
+after the last, and the shift SDC holds the ports at 1, so no reset edge is
+timed there; a reset between patterns needs the shift clocks stopped. The
+bounds are listed below.
 
-==========  ==============  ===========
-Reset       func (ps)       shift (ps)
-==========  ==============  ===========
-tex_rst_n   714             2500
-fab_rst_n   1428            2500
-apb_rst_n   10000           2500
-==========  ==============  ===========
+==========  ==============  ==============
+Reset       func (ps)       shift
+==========  ==============  ==============
+tex_rst_n   714             held at 1
+fab_rst_n   1428            held at 1
+apb_rst_n   10000           held at 1
+==========  ==============  ==============
 
 4 Resets
 ========

@@ -273,7 +273,11 @@ report. The tree stage balances the pins on placement estimates, which put
 the top's registers about 33 ps later than the routed trees and the slices'
 pins about 10 ps earlier. The routed ECO stage therefore measures each
 slice's error on extracted wires and cuts its delay chain, or moves its pin
-up the tree, until the error is within 10 ps, and routes again.
+up the tree, until the error is within 10 ps, and routes again. It judges
+each block bus copy's clock gate by the mean of its 128 registers in the
+same way and moves the gate up the tree while they are more than 20 ps
+late, because the copies' registers are port registers held to the port
+register skew limit of 35.7 ps.
 
 The two modes are listed below.
 

@@ -67,3 +67,5 @@ outline_upper_grid,tmu_top,final,-6.3,-10.6,6.3,0.0981,0,13157.7,75.94,outline_2
 outline_m8_half_micron_gaps,tmu_top,8_eco (stopped),not kept,not kept,not kept,not kept,106,not kept,not kept,outline_2to1.rst
 top_bus_copies_strip25,tmu_top,final,6.9,0.0,5.3,0.0970,0,13792.0,76.02,top_bus_copies.rst
 top_bus_copies,tmu_top,final,7.4,0.0,5.9,0.0971,0,13639.4,76.29,top_bus_copies.rst
+top_bus_gates_10ps,tmu_top,final,16.3,0.0,4.1,0.0971,0,not kept,not kept,top_bus_copies.rst
+top_bus_gates_20ps,tmu_top,final,-2.0,-2.9,8.9,0.0971,0,13277.8,76.03,top_bus_copies.rst

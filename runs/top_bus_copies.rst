@@ -55,7 +55,8 @@ removed::
     fail pending/*: nothing fails under the pending row tmu_top:slack: remove the row
 
 The strip was then sized at 27%, which gives it back its 18.09 um and the
-die its outline of 505.656 x 272.700 um. That run is the one kept. A
+die its outline of 505.656 x 272.700 um. That run was kept until the port
+register skew check below. A
 sign-off run on it limited to parasitics, slack and electrical read setup
 +18.7 ps and hold +7.8 ps (signoff 1.6d, same report line about the pending
 row), and flat timing (``make flat-timing``) passed all four sessions with
@@ -73,8 +74,8 @@ shift    FF      +1307.2 ps   +5.9 ps     -1.2 ps
 The three rows of signoff/pending (the sign-off setup miss, the flow's final
 miss and flat timing's shift sessions) were removed on these runs.
 
-Bus paths in the kept run
--------------------------
+Bus paths in the run with the strip at 27%
+-------------------------------------------
 
 Worst setup slack from each copy to the slices' pins on the final database
 with the flow's extraction at SS, and where each copy's 128 flip-flops were
@@ -116,3 +117,67 @@ route's worst list; it was not tried, since the routed figure closes.
 Cells: the top's own logic is 86,897 cells after routing (12.6% SLVT),
 against 84,772 (8.3%) with one register; the slice's counts are unchanged
 (``scripts/cell_counts.sh`` on the routed netlists).
+
+Port register skew
+------------------
+
+The clean-checkout ``make signoff`` of commit 2ba83e6 built this layout
+again, with the same flow figures (setup +7.4 ps, hold +5.9 ps), and the
+slice signed off. The top passed every check but one: with a clock gate for each copy, the copies of banks 2
+and 3 sat behind deeper gated branches and were clocked late against the
+other registers at the top's ports::
+
+    FAIL  clocks       21 of 22 items passed, 1817 s
+            fail port_skew/func/SS/tex_clk: 0.054948 ns (at most 0.0357),
+                u_ccache.u_cbank3.blk_data[74]$_DFF_P_/CLK at 0.5363, mean 0.4814;
+                10 of 742 port registers over
+
+The flow's own measurement on the same database (SS, extracted wires) gave
+each copy's mean clock arrival against the top's register mean of 475.8 ps:
+
+======  =====================  ===========  =============
+Bank    Copy                   Gate clock   Registers
+======  =====================  ===========  =============
+0       slices 0 and 1         407.5 ps     493.3 ps
+0       slices 2 and 3         407.3 ps     493.3 ps
+1       slices 0 and 1         380.2 ps     488.6 ps
+1       slices 2 and 3         419.3 ps     494.8 ps
+2       slices 0 and 1         482.0 ps     539.9 ps
+2       slices 2 and 3         421.5 ps     538.0 ps
+3       slices 0 and 1         420.6 ps     536.3 ps
+3       slices 2 and 3         457.6 ps     520.7 ps
+======  =====================  ===========  =============
+
+The routed ECO stage already balances the slices' clock pins on extracted
+wires. It now judges each bus gate the same way and moves the gate's clock
+pin up the tree while its registers are late. Moving every gate more than
+10 ps late overshot: the final report met setup (+16.3 ps, hold +4.1 ps,
+after six ECO rounds, the first three losing setup to the earlier capture
+of the copies' inputs), but two copies ended 40 ps before the mean (bank 3's
+copy for slices 2 and 3 at 437.2 ps against 477.4 ps). A move is worth
+about 25 to 40 ps, so the gates now move only while more than 20 ps late.
+
+With the 20 ps dead band, the gates of banks 2 and 3 and bank 3's second
+copy moved in the first pass and bank 3's first copy in the second, and
+every copy ended within 11 ps of the register mean of 475.4 ps (465.5 to
+487.5 ps). The setup rounds that followed went -19.0, -29.5 (taken back),
+-2.0 and -14.8 ps (taken back), and a third try with a 40 ps margin gave
+-14.4 ps and was taken back too, so the flow's final report misses tex_clk
+by 2.0 ps on three endpoints, none of them on the bus:
+
+==========  ============================================================
+Slack       Path (final report, SS)
+==========  ============================================================
+-2.0 ps     u_ccache.u_cbank2.head_valid[2] to the bank's tag macro
+-0.5 ps     u_ccache.u_cbank2.g_head[2].addr_q[21] to slot_filling[2]
+-0.4 ps     u_ccache.u_cbank1.head_valid[1] to the bank's data macro
+==========  ============================================================
+
+Hold is +8.9 ps and the router reports no fault. The flow's miss is listed
+in signoff/pending as route_tmu_top_wns; the sign-off run of the release
+reads the same layout on its own extraction (run record release_1_0).
+
+Open: the routed ECO rounds trade the banks' request paths against each
+other once the bus gates move, and three tries in a row lost. Balancing the
+bus gates at the tree stage, where the placement repair can still follow,
+was not tried.
