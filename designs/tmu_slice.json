@@ -73,7 +73,8 @@
       "+test=invalidate +seed=7",
       "+test=drain +seed=17",
       "+test=errors +seed=11",
-      "+test=resets +seed=13"
+      "+test=resets +seed=13",
+      "+test=stalls +seed=19"
     ],
     "instance": "dut.u_slice0"
   },

@@ -1664,6 +1664,109 @@ module tmu_tb;
   endtask
 
   // ==========================================================================
+  // Test: stalls
+  // ==========================================================================
+
+  // Requests offered against rsp_ready held low, counted when none is taken
+  // for 200 cycles
+  task automatic fill_backlog(int descriptor, int requests, output int accepted);
+    bit [3:0][63:0] quad;
+    longint last_change;
+    int outstanding;
+    response_ready_percent = 0;
+    for (int n = 0; n < requests; n++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        quad[lane] = random_sample(descriptor);
+      end
+      issue(quad, 4);
+    end
+    outstanding = expected.size();
+    last_change = tex_cycle;
+    while (tex_cycle - last_change < 200) begin
+      @(posedge tex_clk);
+      if (expected.size() != outstanding) begin
+        outstanding = expected.size();
+        last_change = tex_cycle;
+      end
+    end
+    accepted = outstanding;
+  endtask
+
+  task automatic test_stalls();
+    bit [3:0][63:0] quad;
+    bit [63:0] shared;
+    int accepted;
+    int most;
+
+    set_descriptor(0, 4, 36'h0_0E00_0000);
+    set_descriptor(1, 6, 36'h1_4000_0000);
+    axi_latency_min       = 2;
+    axi_latency_max       = 30;
+    request_valid_percent = 100;
+
+    // Result and tag FIFOs full behind rsp_ready, with hits and with misses
+    most = 0;
+    for (int round = 0; round < 6; round++) begin
+      fill_backlog(round % 2, 40, accepted);
+      if (verbose) begin
+        $display("round %0d: %0d requests taken with rsp_ready low", round, accepted);
+      end
+      if (accepted > most) begin
+        most = accepted;
+      end
+      if (accepted == 0) begin
+        report_error("no request taken with rsp_ready low");
+      end
+      response_ready_percent = (round < 3) ? 100 : 30;
+      wait_group_idle(4);
+    end
+    $display("FIGURE backlog_requests %0d", most);
+
+    // tex reset with every result FIFO holding results. The first request
+    // after it has one block on lanes 0 to 2 and a corner on lane 3, so
+    // lane 3's result is often the last to arrive.
+    for (int round = 0; round < 16; round++) begin
+      fill_backlog(round % 2, 12, accepted);
+      request_queue.delete();
+      fork
+        hold_tex_reset(8);
+        begin
+          wait (tex_rst_n === 1'b0);
+          request_presented = 1'b0;
+        end
+      join
+      wait_tex(4);
+      response_ready_percent = 100;
+      shared = one_block_sample(0);
+      for (int lane = 0; lane < 3; lane++) begin
+        quad[lane] = shared;
+      end
+      quad[3] = sample_of_kind(0, 2);
+      issue(quad, 5);
+      wait_group_idle(5);
+      wait_idle();
+    end
+
+    // A SIZE write alone must reach every lane, for each descriptor. The
+    // face 4 low base word goes just before it, with another size in its
+    // bits [3:0], which read 0.
+    for (int descriptor = 0; descriptor < 8; descriptor++) begin
+      set_descriptor(descriptor, 4, 36'h0_4000_0000 + 36'(descriptor) * 36'h0_0100_0000);
+      for (int round = 0; round < 2; round++) begin
+        apb_write(base_low_offset(descriptor, 4), {descriptors[descriptor].base[4][27:0], 4'(7 + round)});
+        apb_write(12'('h130 + 'h40 * descriptor), 32'(5 - round));
+        for (int n = 0; n < 4; n++) begin
+          for (int lane = 0; lane < 4; lane++) begin
+            quad[lane] = random_sample(descriptor);
+          end
+          issue(quad, 6);
+        end
+        wait_group_idle(6);
+      end
+    end
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -1689,6 +1792,7 @@ module tmu_tb;
       "drain":      test_drain();
       "errors":     test_errors();
       "resets":     test_resets();
+      "stalls":     test_stalls();
       default:      report_error($sformatf("unknown test %s", test_name));
     endcase
 
