@@ -606,6 +606,10 @@ errors            AXI error responses, unexpected read IDs, APB errors, descript
                   that differ only in the top address bits
 resets            each reset alone in mid-traffic, an access in the first cycle after
                   each reset, resets at their minimum length alone and together
+stalls            rsp_ready held low until the result and tag FIFOs are full, with
+                  hits and misses; a tex_clk reset with every result FIFO holding
+                  results; SIZE writes alone, seen on every lane; prints
+                  backlog_requests
 ================  ====================================================================
 
 Corner footprints never collide in a bank (section 3.1), so they run at the
