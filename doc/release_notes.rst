@@ -17,11 +17,11 @@ four RGBA8 texels per clock in request order. It is one hardened block,
 ``tmu_top``, holding four hardened slices (``tmu_slice``) and 60 single-port
 SRAM macros, on ASAP7 at 1.40 GHz (tex_clk, 714 ps).
 
-Release 1.0 is the layout of commit @COMMIT@. Its sign-off runs are listed
+Release 1.0 is the layout of commit 5443f18 (not released: the top is not signed off). Its sign-off runs are listed
 below, with the verdict line of each as the sign-off command printed it
 (signoff 1.6d, run record release_1_0).
 
-@VERDICTS@
+The verdict lines are in the run record release_1_0: tmu_slice SIGNOFF PASS, tmu_top SIGNOFF FAIL (clocks, electrical).
 
 1.1 Views handed over
 ---------------------
