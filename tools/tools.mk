@@ -39,7 +39,7 @@ build/%/synth.sum: tools-force
 	   cat $(KIT_SUM); sha256sum $(SYNTH_FILES) tools/synth.tcl constraints/$*_func.sdc; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-build/%/synth.v: build/%/synth.sum $(KIT_SUM)
+build/%/synth.v: build/%/synth.sum $(KIT_SUM).done
 	@echo "synthesis: $*"
 	@rm -rf build/$*/stages
 	@$(SYNTH_TOOL) tools/synth.tcl $* build/$* $(KIT_DIR) constraints/$*_func.sdc $(SYNTH_THREADS) \
