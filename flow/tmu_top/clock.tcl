@@ -236,10 +236,15 @@ proc tree_errors {} {
 # to buffers that an ECO round had added or resized by a slice.
 proc balance_routed_trees {errors} {
   foreach entry $errors {
-    lassign $entry prefix loads measured error
-    set clock [expr {[string match fab_* $prefix] ? [get_clocks fab_clk] : [get_clocks tex_clk]}]
+    lassign $entry prefix loads measured error clock_name
+    if {$clock_name eq ""} {
+      set clock_name [expr {[string match fab_* $prefix] ? "fab_clk" : "tex_clk"}]
+    }
+    set clock [get_clocks $clock_name]
     puts [format "clocks: %s late by %.1f ps on extracted wires" $prefix $error]
     set estimate [chain_latency $measured $clock]
-    tune_clock_chain $loads $measured $clock [expr {$estimate - $error}] $prefix 0
+    # A chain that is early by more than a buffer's step may grow; a late
+    # one is only cut or moved up.
+    tune_clock_chain $loads $measured $clock [expr {$estimate - $error}] $prefix [expr {$error < -10.0}]
   }
 }

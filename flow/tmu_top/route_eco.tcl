@@ -6,11 +6,32 @@
 # Setup and hold repair on extracted wires, one full routing round at a time,
 # while a round still gains. Setup aims 10 ps past zero, because rerouting the
 # changed nets gives some back. A round is judged by the worse of setup and
-# hold slack. Design repair stays out of the rounds: on the routed top it
-# buffered 4,327 nets at once, and detailed routing of the next round still
-# had over 900 violations after 13 minutes.
+# hold slack. Design repair runs in a round only where data pins stand over
+# Liberty's slew or capacitance limits after setup repair: run in every round
+# on the first routed top, it buffered 4,327 nets at once, and detailed
+# routing of the next round still had over 900 violations after 13 minutes;
+# left out, the setup repair's new buffers left four pins up to 12 ps over
+# 320 ps at sign-off.
+# Slew and capacitance of data pins against Liberty's limits; the SDC's
+# 60 ps on clock pins is the tree's business and is left out here.
+proc data_pins_over {} {
+  with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators -digits 3}
+  set count 0
+  set section ""
+  foreach line [split $text "\n"] {
+    if {[string trim $line] in {"max slew" "max capacitance"}} {
+      set section [string trim $line]
+    } elseif {[string match "*(VIOLATED)*" $line] && ($section ne "max slew" || [lindex $line 1] > 60.0)} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# A data pin over its limit counts as 10 ps lost, so that a round that
+# mends one is kept at a small cost in slack.
 proc eco_score {} {
-  return [expr {min([worst_slack -max], [worst_slack -min])}]
+  return [expr {min([worst_slack -max], [worst_slack -min]) - 10.0 * [data_pins_over]}]
 }
 
 # Where the layout tool can take a round back (LAYOUT_HOOKS), a round that
@@ -43,36 +64,76 @@ if {[llength [info procs even_clock_trees]]} {
 # ended 52 ps after the top's on the mean. A pass that leaves a chain more
 # than 10 ps off is followed by another.
 #
-# Each block bus copy's clock gate is judged the same way, by the mean of its
-# 128 registers, and moved up the tree while they are more than 20 ps late,
-# about half the step that a move takes. With a gate for each copy, the
-# copies of banks 2 and 3 ended 45 to 64 ps after the top's register mean on
-# extracted wires, against a port register skew limit of 35.7 ps, and moving
-# every gate more than 10 ps late left two copies 40 ps early.
-proc bus_gate_errors {} {
+# Clock gates that the level names (BALANCED_GATES) are judged the same way,
+# by the mean of the registers that each clocks, and moved up the tree while
+# they are more than 20 ps late, about half the step that a move takes. With
+# a gate for each block bus copy, the copies of banks 2 and 3 ended 45 to
+# 64 ps after the top's register mean on extracted wires, against a port
+# register skew limit of 35.7 ps, and moving every gate more than 10 ps late
+# left two copies 40 ps early. Balancing all 36 gates of the top, the head
+# address slots' too, moved the fab_clk mean and the slices' capture and left
+# the routed top 3.3 and 7.5 ps short in two runs (the second with moves held
+# to the SDC's clock slew), so only the bus gates are balanced.
+proc gate_pin {inst pin} {
+  set name [$inst getName]
+  foreach candidate [list $name [string map {\\ {}} $name] [string map {[ \\[ ] \\]} $name]] {
+    set found [get_pins -quiet $candidate/$pin]
+    if {[llength $found] == 1} {
+      return $found
+    }
+  }
+  error "the timer has no pin $pin of [$inst getName]"
+}
+
+proc gated_registers {gate} {
+  set pins {}
+  foreach leaf [clock_leaf_nets [[$gate findITerm GCLK] getNet]] {
+    foreach iterm [$leaf getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && [is_register $inst]} {
+        lappend pins [gate_pin $inst CLK]
+      }
+    }
+  }
+  return $pins
+}
+
+proc gate_errors {} {
   set tex    [get_clocks tex_clk]
   set target [mean_latency [tree_sinks $tex] $tex]
   set errors {}
-  foreach inst [[block] getInsts] {
-    if {![regexp {^(u_ccache\.u_cbank\d)\.g_bus\\?\[(\d)\\?\]\.u_bus_gate\.u_icg$} [$inst getName] -> bank copy]} {
+  foreach inst [standard_cells] {
+    if {![string match ICG* [[$inst getMaster] getName]]
+        || ![regexp $::env(BALANCED_GATES) [$inst getName]]} {
       continue
     }
-    set registers {}
-    for {set bit [expr {128 * $copy}]} {$bit < 128 * ($copy + 1)} {incr bit} {
-      lappend registers [get_pins "$bank.blk_data\[$bit\]\$_DFF_P_/CLK"]
+    set registers [gated_registers $inst]
+    if {![llength $registers]} {
+      error "clock gate [$inst getName] clocks no register"
     }
-    set late [expr {[mean_latency $registers $tex] - $target}]
-    lappend errors [list [$inst getName]_clock_delay [list [$inst findITerm CLK]] $registers \
-      [expr {max(0.0, $late - 10.0)}]]
+    set clock ""
+    foreach candidate [all_clocks] {
+      if {[clock_arrival [lindex $registers 0] $candidate slow] ne ""} {
+        set clock $candidate
+      }
+    }
+    if {$clock eq ""} {
+      error "no clock reaches the registers of [$inst getName]"
+    }
+    set late [expr {[mean_latency $registers $clock] - $target}]
+    lappend errors [list [regsub -all {\W} [$inst getName] _]_clock_delay \
+      [list [$inst findITerm CLK]] $registers [expr {max(0.0, $late - 10.0)}] [get_name $clock]]
   }
-  if {[llength $errors] != 8} {
-    error "found [llength $errors] block bus clock gates, not 8"
+  if {[llength $errors] != $::env(BALANCED_GATE_COUNT)} {
+    error "found [llength $errors] clock gates to balance, not $::env(BALANCED_GATE_COUNT)"
   }
   return $errors
 }
 
+# An early chain may grow in the next pass: after moving all of the top's
+# gates, fab_clk's registers stood 22 ps before the tex_clk mean.
 for {set pass 1} {$pass <= 2} {incr pass} {
-  set errors [concat [tree_errors] [bus_gate_errors]]
+  set errors [concat [tree_errors] [gate_errors]]
   set worst [tcl::mathfunc::max {*}[lmap entry $errors {expr {abs([lindex $entry 3])}}]]
   puts [format "eco: balance pass %d, worst chain %.1f ps off" $pass $worst]
   if {$worst <= 10.0} {
@@ -81,6 +142,16 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   eco_round [list balance_routed_trees $errors]
 }
 report_clocks 8_eco_balance
+
+# Port budgets count from the register nearest the mean clock arrival, which
+# the SDC picks when it is read, so it is read again with the trees balanced
+# and their wires extracted. Read before the moves, the budgets of fab_clk's
+# inputs stood 7 ps off, and the final stage found hold 3.2 ps short there.
+read_sdc $sdc_file
+source $flow_dir/lib/timing.tcl
+set_propagated_clock [all_clocks]
+puts [format "eco: constraints read again, setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
+
 
 # Rounds go on until setup keeps 5 ps in hand, because the final stage's
 # extraction read the third round of the first such run 2.7 ps slower than
@@ -91,13 +162,16 @@ set round 1
 set margin 10
 set losses 0
 set best [eco_score]
-while {$round <= 6 && ([worst_slack -max] < 5.0 || [worst_slack -min] < 0)} {
+while {$round <= 6 && ([worst_slack -max] < 5.0 || [worst_slack -min] < 0 || [data_pins_over] > 0)} {
   if {$trials} {
     round_begin
   }
   set route_before $::last_route
   eco_round {
     repair_timing -setup -setup_margin $::margin -max_passes 5
+    if {[data_pins_over] > 0} {
+      repair_design -slew_margin 5 -cap_margin 5
+    }
     repair_timing -hold -hold_margin 0
   }
   set score [eco_score]
