@@ -69,3 +69,6 @@ top_bus_copies_strip25,tmu_top,final,6.9,0.0,5.3,0.0970,0,13792.0,76.02,top_bus_
 top_bus_copies,tmu_top,final,7.4,0.0,5.9,0.0971,0,13639.4,76.29,top_bus_copies.rst
 top_bus_gates_10ps,tmu_top,final,16.3,0.0,4.1,0.0971,0,not kept,not kept,top_bus_copies.rst
 top_bus_gates_20ps,tmu_top,final,-2.0,-2.9,8.9,0.0971,0,13277.8,76.03,top_bus_copies.rst
+top_all_gates_moved,tmu_top,final,-3.3,-9.3,-3.2,0.0971,0,not kept,not kept,top_gate_balance.rst
+top_all_gates_slew_held,tmu_top,final,-7.5,-8.5,4.4,0.0971,0,13955.1,76.52,top_gate_balance.rst
+top_bus_gates_sdc_reread,tmu_top,final,13.0,0.0,7.8,0.0971,0,13559.2,76.23,top_gate_balance.rst
