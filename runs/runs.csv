@@ -72,3 +72,6 @@ top_bus_gates_20ps,tmu_top,final,-2.0,-2.9,8.9,0.0971,0,13277.8,76.03,top_bus_co
 top_all_gates_moved,tmu_top,final,-3.3,-9.3,-3.2,0.0971,0,not kept,not kept,top_gate_balance.rst
 top_all_gates_slew_held,tmu_top,final,-7.5,-8.5,4.4,0.0971,0,13955.1,76.52,top_gate_balance.rst
 top_bus_gates_sdc_reread,tmu_top,final,13.0,0.0,7.8,0.0971,0,13559.2,76.23,top_gate_balance.rst
+top_gates_rehung,tmu_top,final,6.4,0.0,7.2,0.0971,0,13687.7,76.33,top_gate_balance.rst
+top_head_gates_rehung,tmu_top,final,-1.0,-1.0,6.0,0.0971,0,13854.8,76.45,top_gate_balance.rst
+top_late_registers_moved,tmu_top,final,7.2,0.0,4.1,0.0971,0,14046.0,76.59,top_gate_balance.rst
