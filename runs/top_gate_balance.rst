@@ -7,9 +7,15 @@ led by compressed bank 0's head address registers) and four data pins over
 the 0.32 ns slew limit, and flat timing read -1.6 ps at SS (run record
 ``release_1_0``). The flow's final report read -2.0 ps on three endpoints.
 
-Every run below starts from the same routed database (``7_route``, the
-layout of commit 5443f18: placement overflow 0.0971, router violations 0) and
-changes only the routed ECO stage, at 8 threads.
+Run 3 is commit 812986a; runs 4, 5 and 6 are the branches
+``try-gates-rehung`` (ab9e6e9), ``try-head-gates-rehung`` (b34aa46) and
+``try-late-registers`` (a1ed490); the scripts of runs 1 and 2 were changed
+in place into run 3's and were not committed. Every run below changes only the routed ECO
+stage, at 8 threads. Where a setting of the level changed, the flow was run
+again from the floorplan, and the stages before the ECO stage gave the same
+figures each time as for commit 5443f18 (placement overflow 0.0971, 0 router
+violations, -95.2 ps setup and -23.2 ps hold once the trees were evened
+out).
 
 Cause
 -----
@@ -49,7 +55,8 @@ Run                                          final      final      data pins ove
 2: all 36 gates, moves held to 60 ps edges   -7.5 ps    +4.4 ps    0               not run         --
 3: bus gates moved up (kept)                 +13.0 ps   +7.8 ps    0               43.5 ps, 1      partial, below
 4: bus and head gates hung again             +6.4 ps    +7.2 ps    0               59.7 ps, 9      partial, below
-5: bus gates moved up, head gates hung       -1.0 ps    +6.0 ps    0               (running)       partial, below
+5: bus gates moved up, head gates hung       -1.0 ps    +6.0 ps    0               not finished    partial, below
+6: run 3 and late registers moved up         +7.2 ps    +4.1 ps    0               50.9 ps, 2      partial, below
 ===========================================  =========  =========  ==============  ==============  =================
 
 1. All 36 gates moved up the tree while their registers were more than
@@ -95,3 +102,30 @@ Run                                          final      final      data pins ove
        OPEN  clocks       20 of 22 items passed, 1719 s
                fail port_skew/func/SS/tex_clk: 0.059688 ns (at most 0.0357), u_ccache.u_cbank3.blk_data[57]$_DFF_P_/CLK at 0.5422, mean 0.4825; 9 of 742 port registers over
                fail port_skew/func/TT/tex_clk: 0.03813 ns (at most 0.0357), u_ccache.u_cbank3.blk_data[57]$_DFF_P_/CLK at 0.3991, mean 0.361; 4 of 742 port registers over
+5. Bus gates moved up as in run 3, head gates hung again as in run 4 but
+   within 60 um and taking any net that gains at least 5 ps. Bank 0's slot 0
+   and all four of bank 3's head gates found no such net. The rounds
+   reached -1.0 ps and lost four times after that. A sign-off run limited to
+   slack and clocks passed slack (39 of 39 items); its clocks check was cut
+   off when the session's shell restarted and was not run again.
+6. Run 3, then every register behind a bus or head gate that stood more
+   than 25 ps after the tex_clk mean on extracted wires moved onto the input
+   net of its leaf buffer, inside the gate's branch, where its clock pin's
+   edge stayed within 60 ps at the slow corner (placement estimate). The
+   stage's own measure found 681 such registers, up to 51.9 ps late (bank
+   0's ``g_head[0].addr_q[1]`` at 50.6 ps, where sign-off read 43.5 ps on
+   run 3); 338 moved, 252 were driven by their gate directly and 91 stayed
+   for their edge. The rounds reached +7.2 ps and +4.1 ps after three
+   losses.
+   Sign-off run limited to clocks on this layout::
+
+       OPEN  clocks       21 of 22 items passed, 2264 s
+               fail port_skew/func/SS/tex_clk: 0.050903 ns (at most 0.0357), u_ccache.u_cbank3.g_head[3].addr_q[4]$_DFF_P_/CLK at 0.5313, mean 0.4804; 2 of 742 port registers over
+
+   The register that failed in run 3 moved, and bank 3's slot 3, whose
+   registers stayed on their leaves for their edge, came out later than
+   before.
+
+Run 3 is kept: it is the only run with setup, hold, slew, capacitance and
+flat timing all met, and its port register skew (43.5 ps, 1 of 742) is the
+lowest measured. The skew stays listed in ``signoff/pending``.

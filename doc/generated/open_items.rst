@@ -3,23 +3,17 @@
 .. Open items of the sign-off runs (generated)
 .. ============================================================================
 
-The open items below are the rows of ``signoff/pending`` at commit 2f5144f8413d, as
+The open items below are the rows of ``signoff/pending`` at commit 85fe6973870e, as
 written by ``scripts/boundary_tables.py``, each with its figure and cause.
 
-+-------------------+--------------------------------------------------------------------------+
-| Key               | Figure and cause                                                         |
-+===================+==========================================================================+
-| flat_timing       | the shift sessions end on four unconstrained D pins fed from the reset   |
-|                   | ports through the bypass (tex_reset_north, tex_reset_south, rready_q,    |
-|                   | tex_alive); functional sessions pass (SS setup +8.5 ps, FF hold +8.1     |
-|                   | ps), with the slices' registers 20.5 ps before the top's on the mean at  |
-|                   | SS                                                                       |
-+-------------------+--------------------------------------------------------------------------+
-| route_tmu_top_wns | routed top misses tex_clk by 6.3 ps on 3 endpoints in the flow's final   |
-|                   | report; the ECO rounds ended on three that lost and were taken back (the |
-|                   | sign-off run reads the routed layout on its own extraction)              |
-+-------------------+--------------------------------------------------------------------------+
-| tmu_top:slack     | routed top misses tex_clk by 7.3 ps at SS in func mode on 1 endpoint,    |
-|                   | the block bus from bank 3's bus register to slice 0's blk_data pins;     |
-|                   | hold passes                                                              |
-+-------------------+--------------------------------------------------------------------------+
++----------------+--------------------------------------------------------------------------+
+| Key            | Figure and cause                                                         |
++================+==========================================================================+
+| tmu_top:clocks | port register skew 43.5 ps against 35.7 ps at SS in func mode, 1 of 742  |
+|                | port registers over: compressed bank 0's head address register addr_q[1] |
+|                | of slot 0 behind its clock gate (524.8 ps against a mean of 481.3 ps);   |
+|                | the routed ECO stage balances the slices' clock pins and the block bus   |
+|                | gates; balancing the head address gates too was tried in three ways,     |
+|                | each of which lost setup or left more registers over                     |
+|                | (runs/top_gate_balance.rst)                                              |
++----------------+--------------------------------------------------------------------------+
