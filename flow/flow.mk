@@ -39,7 +39,7 @@ $(1)/$(2).sum: flow-force | $(filter build/%,$(5)) $(KIT_SUM).done
 	@mkdir -p $$(@D)
 	@md5sum $(FLOW_COMMON) $(FLOW_DIR)/lib/$(3).tcl $(FLOW_DIR)/$(4)/setup.tcl \
 	  $(FLOW_DIR)/$(4)/config.mk $($(4)_SDC) $(5) $(KIT_SUM) > $$@.new
-	@echo "netlist $($(4)_NETLIST) platform $(PLATFORM_DIR) overrides $(filter-out IMAGE_% NUM_CORES=% THREADS=% PNR=% PNR_FLAGS=% DRAW=%,$(MAKEOVERRIDES))" >> $$@.new
+	@echo "netlist $($(4)_NETLIST) platform $(PLATFORM_DIR) overrides $(filter-out IMAGE_% NUM_CORES=% THREADS=% PNR=% PNR_FLAGS=% DRAW=% SIGNOFF_FLAGS=%,$(MAKEOVERRIDES))" >> $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
