@@ -157,9 +157,9 @@ specification, section 5.2).
 
 The block has one supply net, VDD, with VSS as its return, so both rails
 carry the same current. At the hit workload of the testbench the whole block
-drew 463.65 mW at the typical corner, counting each slice at the 86.28 mW of
-the slice's own run (Sign-off runs of tmu_top and tmu_slice, layouts of
-commit a15c0f0). These figures rest on the typical-only SRAM
+drew 464.43 mW at the typical corner, counting each slice at the 86.28 mW of
+the slice's own run (sign-off runs of tmu_top and tmu_slice in the release
+run, layouts of commit 413e66e). These figures rest on the typical-only SRAM
 views and are estimates.
 
 The 3% static drop limit of each rail is shared between the levels, 1.0% for
@@ -170,8 +170,9 @@ ahead of those pins is outside it. The measured drops are listed below.
 =======  =====  ==========================  ==============================================
 Level    Share  Worst rail                  Run
 =======  =====  ==========================  ==============================================
-slice    1.0%   0.86%                       Sign-off run of tmu_slice, layout of a15c0f0
-top      2.0%   1.65%                       Sign-off run of tmu_top, layout of a15c0f0
+slice    1.0%   0.86% (VDD; VSS 0.71%)      Sign-off run of tmu_slice, release run
+top      2.0%   1.65% (VDD; VSS 1.53%)      Sign-off run of tmu_top, release run
+both     3.0%   2.51% (VDD; VSS 2.24%)      Targets across levels, release run
 =======  =====  ==========================  ==============================================
 
 The top's drop is computed with each rail fed from bumps at a 50 um pitch in
@@ -237,7 +238,8 @@ of them against the netlist.
 ============
 
 The top is not signed off. Its open items, with their figures, are the list
-in ``signoff/pending``, whose figures come from the sign-off run of tmu_top on
-the layout of commit a15c0f0 and from the flow's own reports.
+in ``signoff/pending``, whose figures come from the sign-off run of tmu_top in
+the release run, on the layouts of commit 413e66e (run record
+``runs/release_1_0.rst``).
 
 .. include:: generated/open_items.rst

@@ -17,11 +17,22 @@ four RGBA8 texels per clock in request order. It is one hardened block,
 ``tmu_top``, holding four hardened slices (``tmu_slice``) and 60 single-port
 SRAM macros, on ASAP7 at 1.40 GHz (tex_clk, 714 ps).
 
-Release 1.0 is the layout of commit 5443f18 (not released: the top is not signed off). Its sign-off runs are listed
-below, with the verdict line of each as the sign-off command printed it
-(signoff 1.6d, run record release_1_0).
+Release 1.0 is the layouts of commit 413e66e, from a clean-checkout ``make
+signoff`` run (signoff 1.6d, run record release_1_0); later commits change
+documents, records and one make rule, not the design or the layouts. Its
+verdicts:
 
-The verdict lines are in the run record release_1_0: tmu_slice SIGNOFF PASS, tmu_top SIGNOFF FAIL (clocks, electrical).
+* tmu_slice: SIGNOFF PASS (28 checks). Signed off.
+* tmu_top: SIGNOFF OPEN (28 checks pass; clocks open: port register skew
+  43.5 ps against 35.7 ps on 1 of 742 port registers). Not signed off.
+* The project's own checks (scan shift, four-state reset, flat timing at SS
+  and FF in both modes, targets across levels, floorplan, cell counts,
+  256x128, bump feed points) all pass.
+* ``signoff run --release``: tmu_slice SIGNOFF PASS (29 checks);
+  tmu_top SIGNOFF FAIL on port register skew alone (29 checks pass).
+
+Only SIGNOFF PASS is signed off: the top of this release carries the one
+listed miss above. The commit that records the runs is tagged ``v1.0``.
 
 1.1 Views handed over
 ---------------------
@@ -40,6 +51,11 @@ gives the macro of every logical bank.
 ---------------------
 
 The limitations below hold for this release.
+
+* The top's port register skew is 43.5 ps against the specification's
+  35.7 ps at SS, at one head address register of compressed bank 0
+  (``signoff/pending``). The register captures a slice's miss request; the
+  path meets setup and hold at every corner in the release run.
 
 * The kit gives the SRAM macros a typical Liberty view only. Every timing
   figure through a macro uses it with a 10% derate at each corner and is an

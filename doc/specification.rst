@@ -261,9 +261,8 @@ At the top, the SRAMs' clock pins leave their nets while the trees are built
 and then hang on copies of the nearest leaf buffers, each moved up the tree or
 delayed by buffers to within about 20 ps of the mean latency of the top's
 tex_clk registers. The routed ECO stage evens the trees out on extracted wires
-and takes the clock of each compressed bank's gate from one level further up
-where its registers are more than 30 ps late on the mean, because the port
-register skew limit is 5% of the period (35.7 ps).
+and balances them to each other as below, because the port register skew
+limit is 5% of the period (35.7 ps).
 
 Each slice's clock pin is balanced so that the slice's mean register meets
 the mean of the top's tex_clk registers, and fab_clk's root so that its
@@ -277,7 +276,11 @@ up the tree, until the error is within 10 ps, and routes again. It judges
 each block bus copy's clock gate by the mean of its 128 registers in the
 same way and moves the gate up the tree while they are more than 20 ps
 late, because the copies' registers are port registers held to the port
-register skew limit of 35.7 ps.
+register skew limit of 35.7 ps. The SDC is then read again, so that the port
+budgets count from the register nearest the balanced trees' mean. The head
+address slots' gates are not balanced: in the release run one of their
+registers stands 43.5 ps after the mean, which is the top's one open sign-off
+item (run records top_gate_balance and release_1_0).
 
 The two modes are listed below.
 

@@ -1,6 +1,26 @@
 Flat timing across the hierarchy
 ================================
 
+0. Release run
+--------------
+
+``make flat-timing`` in the release run (layouts of commit 413e66e, run
+record ``release_1_0``) passed every session, in 524 s:
+
+==========  ==========  ==========  ==========  ==========  =============
+Session     Setup WNS   Setup       Hold WNS    Hold        Unconstrained
+            (ps)        failing     (ps)        failing     endpoints
+==========  ==========  ==========  ==========  ==========  =============
+func slow   +13.2       0           +25.4       0           0
+func fast   +202.0      0           +9.0        0           0
+shift slow  +719.1      0           +25.4       0           0
+shift fast  +1297.3     0           +9.0        0           0
+==========  ==========  ==========  ==========  ==========  =============
+
+The top's own sign-off read +19.3 ps setup at SS on the same layout with the
+slices' timing views, 6.1 ps more than the flat view. The sections below
+are the earlier runs.
+
 1. Run
 ------
 

@@ -1,6 +1,18 @@
 Sign-off runs of tmu_slice
 ==========================
 
+0. Release run
+--------------
+
+The release run's sign-off of the slice, on the layouts of commit 413e66e
+(every figure as in the run of commit 5443f18), passes::
+
+    SIGNOFF PASS tmu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Figures of the run: setup +30.6 ps (func SS), hold +8.9 ps, clock slew
+32.7 ps, port register skew 15.4 ps, IR drop 0.86% (VDD), power 86.28 mW,
+60,801 placed cells, die 118.422 x 175.770 um (run record ``release_1_0``).
+
 1. The 2:1 slice
 ----------------
 

@@ -1,6 +1,28 @@
 Sign-off runs of tmu_top
 ========================
 
+0. Release run
+--------------
+
+The release run's sign-off of the top, on the layouts of commit 413e66e
+(flow of commit 812986a: constraints read again after the trees' balance,
+design repair in the ECO rounds where a data pin is over its limit), passes
+every check but port register skew. Excerpts (the full verdict lines are in
+the run record ``release_1_0``)::
+
+    PASS  electrical   13 of 13 items passed, 617 s
+    PASS  slack        39 of 39 items passed, 630 s
+    PASS  ir           2 of 2 items passed, 1248 s
+    PASS  drc          3 of 3 items passed, 1853 s
+    OPEN  clocks       21 of 22 items passed, 2411 s
+            fail port_skew/func/SS/tex_clk: 0.043457 ns (at most 0.0357), u_ccache.u_cbank0.g_head[0].addr_q[1]$_DFF_P_/CLK at 0.5248, mean 0.4813; 1 of 742 port registers over
+    SIGNOFF OPEN tmu_top (not signed off): 28 passed; open: clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+Figures of the run: setup +19.3 ps (func SS), hold +9.1 ps (func FF), clock
+slew 34.2 ps, port register skew 43.5 ps, IR drop 1.65% (VDD), power
+464.4 mW, 86,166 placed cells, die 505.656 x 272.700 um. The runs that led
+to this layout are in the run record ``top_gate_balance``.
+
 1. The 2:1 top
 --------------
 
