@@ -17,7 +17,8 @@ both sign-off runs and all of the own checks in full, in 78 minutes. The
 routed DEFs of both levels are byte for byte those of the flow run on
 commit 812986a in another working copy (same MD5).
 
-Verdict lines of both runs, without their notes::
+Verdict lines of both runs, without their notes, each line cut at 330
+characters::
 
     signoff 1.6d: tmu_slice (block, asap7); logs in /var/cache/tmu-release/signoff/tmu_slice
     N/A   frozen       the configuration freezes nothing
@@ -92,6 +93,7 @@ Verdict lines of both runs, without their notes::
     N/A   faults       no [[fault]] is listed for this run
     N/A   record       19 figures were written to runs/signoff.csv, not compared
     SIGNOFF OPEN tmu_top (not signed off): 28 passed; open: clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
 The project's own checks, in the same run, all passed:
 
 =========================  =======================================================
@@ -124,7 +126,8 @@ After the run above, ``signoff run signoff/LEVEL.toml --release --out
 build/release/LEVEL`` ran on each level in the same working copy, one at a
 time (the release bars: nothing may be open). The slice passes them; the
 top fails them on its one open check, port register skew, since a release
-run takes no pending row. Verdict lines, without their notes::
+run takes no pending row. Verdict lines, without their notes, each line cut
+at 330 characters::
 
     signoff 1.6d: tmu_slice (block, asap7); logs in /var/cache/tmu-release/release/tmu_slice
     N/A   frozen       the configuration freezes nothing

@@ -46,18 +46,18 @@ the gate.
 Runs
 ----
 
-===========================================  =========  =========  ==============  ==============  =================
-Run                                          final      final      data pins over  port register   sign-off run
+===========================================  =========  =========  ==============  ================  =================
+Run                                          final      final      data pins over  port register     sign-off run
                                              setup      hold       320 ps (flow)   skew (sign-off)
-===========================================  =========  =========  ==============  ==============  =================
-5443f18: bus gates moved up the tree         -2.0 ps    +8.9 ps    not counted     46.5 ps, 4      release_1_0
-1: all 36 gates moved up                     -3.3 ps    -3.2 ps    3               not run         --
-2: all 36 gates, moves held to 60 ps edges   -7.5 ps    +4.4 ps    0               not run         --
-3: bus gates moved up (kept)                 +13.0 ps   +7.8 ps    0               43.5 ps, 1      partial, below
-4: bus and head gates hung again             +6.4 ps    +7.2 ps    0               59.7 ps, 9      partial, below
-5: bus gates moved up, head gates hung       -1.0 ps    +6.0 ps    0               not finished    partial, below
-6: run 3 and late registers moved up         +7.2 ps    +4.1 ps    0               50.9 ps, 2      partial, below
-===========================================  =========  =========  ==============  ==============  =================
+===========================================  =========  =========  ==============  ================  =================
+5443f18: bus gates moved up the tree         -2.0 ps    +8.9 ps    not counted     46.5 ps, 4        release_1_0
+1: all 36 gates moved up                     -3.3 ps    -3.2 ps    3               not run           --
+2: all 36 gates, moves held to 60 ps edges   -7.5 ps    +4.4 ps    0               not run           --
+3: bus gates moved up (kept)                 +13.0 ps   +7.8 ps    0               43.5 ps, 1        partial, below
+4: bus and head gates hung again             +6.4 ps    +7.2 ps    0               59.7 ps, 9        partial, below
+5: bus gates moved up, head gates hung       -1.0 ps    +6.0 ps    0               not finished      partial, below
+6: run 3 and late registers moved up         +7.2 ps    +4.1 ps    0               50.9 ps, 2        partial, below
+===========================================  =========  =========  ==============  ================  =================
 
 1. All 36 gates moved up the tree while their registers were more than
    20 ps late. The moved gates' clock pins hung on trunk nets far from their
