@@ -54,13 +54,75 @@ def flat_figure(figures, path, *key):
     return 1000.0 * float(figures[key])
 
 
+def read_gates(path):
+    values = {}
+    try:
+        with open(path) as stream:
+            for line in stream:
+                words = line.split()
+                if len(words) != 2:
+                    fail(f"{path}: unparsed line {line.strip()!r}")
+                if words[0] != "stage":
+                    values[words[0]] = float(words[1])
+    except (OSError, ValueError) as error:
+        fail(f"{path}: {error}")
+    gates = {}
+    pattern = re.compile(r"^gate_(\w+)_(\w+?)_(registers|mean_late_ps|latest_late_ps)$")
+    for key, value in values.items():
+        match = pattern.match(key)
+        if match:
+            name, corner, field = match.groups()
+            gates.setdefault((name, corner), {})[field] = value
+        elif not re.match(r"^tex_clk_\w+_mean_ps$", key):
+            fail(f"{path}: unexpected line {key}")
+    if not gates:
+        fail(f"{path} lists no clock gate")
+    for key, fields in gates.items():
+        if len(fields) != 3:
+            fail(f"{path}: gate {key[0]} at {key[1]} lacks a field")
+    return gates
+
+
+# Each gated branch against the level's tex_clk register mean at the tree
+# stage (placement estimates) and after routing (extracted wires)
+def gate_table(tree_path, routed_path):
+    tree = read_gates(tree_path)
+    routed = read_gates(routed_path)
+    if set(tree) != set(routed):
+        fail(f"{tree_path} and {routed_path} list different gates")
+    print(f"{'gate':58} {'corner':7} {'regs':>5} {'tree':>6} {'latest':>7} "
+          f"{'routed':>7} {'latest':>7} {'drift':>6}  (ps after the mean)")
+    worst = ("", "", -1e9)
+    for name, corner in sorted(tree):
+        before = tree[(name, corner)]
+        after = routed[(name, corner)]
+        print(f"{name:58} {corner:7} {after['registers']:5.0f} "
+              f"{before['mean_late_ps']:6.1f} {before['latest_late_ps']:7.1f} "
+              f"{after['mean_late_ps']:7.1f} {after['latest_late_ps']:7.1f} "
+              f"{after['mean_late_ps'] - before['mean_late_ps']:6.1f}")
+        if after["latest_late_ps"] > worst[2]:
+            worst = (name, corner, after["latest_late_ps"])
+    print()
+    print(f"clock_balance: latest gated register after routing: {worst[0]} "
+          f"at {worst[1]}, {worst[2]:.1f} ps after the mean")
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--slice", required=True, help="slice's final.clocks.rpt")
-    parser.add_argument("--top", required=True, help="top's final.clocks.rpt")
-    parser.add_argument("--flat", required=True, help="flat timing figures.txt")
+    parser.add_argument("--slice", help="slice's final.clocks.rpt")
+    parser.add_argument("--top", help="top's final.clocks.rpt")
+    parser.add_argument("--flat", help="flat timing figures.txt")
     parser.add_argument("--modes", default="func shift")
+    parser.add_argument("--gates", nargs=2, metavar=("TREE", "ROUTED"),
+                        help="a level's 6_cts.gates.rpt and final.gates.rpt")
     args = parser.parse_args()
+
+    if args.gates:
+        gate_table(*args.gates)
+        if not (args.slice or args.top or args.flat):
+            return
+    if not (args.slice and args.top and args.flat):
+        fail("--slice, --top and --flat go together")
 
     slice_values = read_report(args.slice)
     top_values = read_report(args.top)

@@ -258,6 +258,78 @@ proc block_clock_pins {clock} {
   return $found
 }
 
+# Registers behind a clock gate, as timer pins, found through the buffers
+# below its output
+proc gate_pin {inst pin} {
+  set name [$inst getName]
+  foreach candidate [list $name [string map {\\ {}} $name] [string map {[ \\[ ] \\]} $name]] {
+    set found [get_pins -quiet $candidate/$pin]
+    if {[llength $found] == 1} {
+      return $found
+    }
+  }
+  error "the timer has no pin $pin of [$inst getName]"
+}
+
+proc gated_registers {gate} {
+  set pins {}
+  foreach leaf [clock_leaf_nets [[$gate findITerm GCLK] getNet]] {
+    foreach iterm [$leaf getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && [is_register $inst]} {
+        lappend pins [gate_pin $inst CLK]
+      }
+    }
+  }
+  return $pins
+}
+
+# Each clock gate's branch against the level's tex_clk register mean, by
+# corner: its register count, the branch's mean and its latest register.
+# The tree stage, the routed ECO stage and the final stage each write it,
+# so that a branch's drift is seen where it starts. It measures; sign-off
+# judges the skew.
+proc report_gate_branches {name} {
+  set lines [list [format "%-20s %s" stage $name]]
+  set gates {}
+  foreach inst [standard_cells] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gates $inst
+    }
+  }
+  set tex [get_clocks -quiet tex_clk]
+  foreach corner [lmap scene [sta::scenes] {$scene name}] {
+    set reference [register_latencies $tex $corner]
+    if {![llength $reference]} {
+      error "no tex_clk register latency at $corner"
+    }
+    set target [expr {[tcl::mathop::+ {*}$reference] / [llength $reference]}]
+    lappend lines [format "%-56s %.1f" tex_clk_${corner}_mean_ps $target]
+    foreach gate $gates {
+      set key "gate_[regsub -all {\W+} [$gate getName] _]_$corner"
+      set latencies {}
+      foreach pin [gated_registers $gate] {
+        foreach clock [all_clocks] {
+          set arrival [clock_arrival $pin $clock $corner]
+          if {$arrival ne ""} {
+            lappend latencies $arrival
+            break
+          }
+        }
+      }
+      if {![llength $latencies]} {
+        error "clock gate [$gate getName] clocks no timed register"
+      }
+      set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+      lappend lines [format "%-56s %d" ${key}_registers [llength $latencies]]
+      lappend lines [format "%-56s %.1f" ${key}_mean_late_ps [expr {$mean - $target}]]
+      lappend lines [format "%-56s %.1f" ${key}_latest_late_ps \
+        [expr {[tcl::mathfunc::max {*}$latencies] - $target}]]
+    }
+  }
+  write_report $name.gates $lines
+}
+
 proc report_clocks {name} {
   set lines [list [format "%-20s %s" stage $name]]
   foreach corner [lmap scene [sta::scenes] {$scene name}] {
@@ -296,6 +368,7 @@ proc report_clocks {name} {
     }
   }
   write_report $name.clocks $lines
+  report_gate_branches $name
   set path [file join $::build_dir reports "$name.clocks_detail.rpt"]
   set stream [open $path w]
   foreach command {

@@ -74,30 +74,6 @@ if {[llength [info procs even_clock_trees]]} {
 # address slots' too, moved the fab_clk mean and the slices' capture and left
 # the routed top 3.3 and 7.5 ps short in two runs (the second with moves held
 # to the SDC's clock slew), so only the bus gates are balanced.
-proc gate_pin {inst pin} {
-  set name [$inst getName]
-  foreach candidate [list $name [string map {\\ {}} $name] [string map {[ \\[ ] \\]} $name]] {
-    set found [get_pins -quiet $candidate/$pin]
-    if {[llength $found] == 1} {
-      return $found
-    }
-  }
-  error "the timer has no pin $pin of [$inst getName]"
-}
-
-proc gated_registers {gate} {
-  set pins {}
-  foreach leaf [clock_leaf_nets [[$gate findITerm GCLK] getNet]] {
-    foreach iterm [$leaf getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && [is_register $inst]} {
-        lappend pins [gate_pin $inst CLK]
-      }
-    }
-  }
-  return $pins
-}
-
 proc gate_errors {} {
   set tex    [get_clocks tex_clk]
   set target [mean_latency [tree_sinks $tex] $tex]
