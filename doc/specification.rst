@@ -373,6 +373,13 @@ stripes from west to east, and the ports of chains 32 + 3i to 34 + 3i stand on
 the south edge under slice i. The scan flip-flop SDFHx1 has only an inverted
 output, so chains invert, and the scan shift simulation allows for it.
 
+A chain's first and last flip-flops face the scan ports, so they count among
+the port registers that the port register skew limit (5% of the period)
+holds. Both are therefore ungated flip-flops. A flip-flop behind a clock gate
+hangs below a leaf of the ungated tree, and the head address registers that
+began four of the top's chains stood 30 to 80 ps after the register mean on
+extracted wires (run record top_chain_ends).
+
 Clock gates are ASAP7 ICG cells behind the wrapper ``tmu_clock_gate``, with the
 test enable driven by scan_en.
 
@@ -422,7 +429,7 @@ into the channels (run record top_bank_regions).
 Every signal port but the clocks, scan_en and test_mode has a BUFx4 at its
 pin, in the region that the pin lies in. Chain inputs stand west of their
 slice's memory group and chain outputs east of it, and each top chain ends at
-the flop nearest its output port.
+the ungated flop nearest its output port.
 
 The north band is a placement region that holds the band's registers, the
 logic that feeds them and the logic that they drive up to the next register,

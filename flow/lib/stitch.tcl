@@ -44,23 +44,75 @@ proc order_chains {flops count} {
   return $chains
 }
 
-# Moves the flop nearest to the chain's output port to the end of the chain.
-# At the top, a stripe's lowest flop could still be a north band register,
-# whose path to its port on the south edge then missed the half period.
-proc end_at_port {chain port_name} {
-  set port [[block] findBTerm $port_name]
-  lassign [centre_of_box [[lindex [$port getBPins] 0] getBBox]] port_x port_y
-  set best 0
+# A chain's first and last flops face the scan ports, so sign-off counts them
+# among the port registers, whose clock arrival must stay near the mean. A
+# flop behind a clock gate hangs below a leaf of the tree and ran 30 to 80 ps
+# late at the routed top, so each chain starts and ends on an ungated flop.
+proc is_gated {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# A chain that starts on a gated flop starts instead on the ungated flop
+# nearest to the given port, or on its first ungated flop without a port
+proc start_ungated {chain {port_name ""}} {
+  if {![is_gated [lindex $chain 0]]} {
+    return $chain
+  }
+  set best [nearest_ungated $chain 0 $port_name]
+  if {$best < 0} {
+    error "chain of [llength $chain] flops has no ungated flop to start on"
+  }
+  return [concat [list [lindex $chain $best]] [lreplace $chain $best $best]]
+}
+
+# Position of the ungated flop nearest to a port, from position first on;
+# without a port, the first ungated one, or -1
+proc nearest_ungated {chain first port_name {last_wins 0}} {
+  if {$port_name ne ""} {
+    set port [[block] findBTerm $port_name]
+    lassign [centre_of_box [[lindex [$port getBPins] 0] getBBox]] port_x port_y
+  }
+  set best -1
   set best_distance -1
-  set position 0
-  foreach flop $chain {
+  for {set position $first} {$position < [llength $chain]} {incr position} {
+    set flop [lindex $chain $position]
+    if {[is_gated $flop]} {
+      continue
+    }
+    if {$port_name eq ""} {
+      set best $position
+      if {!$last_wins} {
+        break
+      }
+      continue
+    }
     lassign [centre $flop] x y
     set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
     if {$best_distance < 0 || $distance < $best_distance} {
       set best $position
       set best_distance $distance
     }
-    incr position
+  }
+  return $best
+}
+
+# Moves the ungated flop nearest to the chain's output port to the end of
+# the chain. At the top, a stripe's lowest flop could still be a north band
+# register, whose path to its port on the south edge then missed the half
+# period. Without a port to aim at, the chain's last ungated flop ends it.
+proc end_ungated {chain {port_name ""}} {
+  set best [nearest_ungated $chain 1 $port_name 1]
+  if {$best < 0} {
+    error "chain of [llength $chain] flops has no second ungated flop to end on"
   }
   return [concat [lreplace $chain $best $best] [list [lindex $chain $best]]]
 }
@@ -116,7 +168,11 @@ foreach domain $::env(SCAN_DOMAINS) {
   set index $first
   foreach chain [order_chains $flops $count] {
     if {[info exists ::env(SCAN_END_AT_PORT)] && $::env(SCAN_END_AT_PORT)} {
-      set chain [end_at_port $chain "scan_out\[$index\]"]
+      set chain [start_ungated $chain "scan_in\[$index\]"]
+      set chain [end_ungated $chain "scan_out\[$index\]"]
+    } else {
+      set chain [start_ungated $chain]
+      set chain [end_ungated $chain]
     }
     stitch_chain $chain $index
     puts [format "scan: chain %2d on %-8s %5d flops" $index $clock_name [llength $chain]]
