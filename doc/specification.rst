@@ -202,10 +202,16 @@ pipeline for that case is given in section 5.1 and the worst quads in 5.2.
 5.1 Base pipeline
 -----------------
 
-The stages below are those of a footprint whose blocks are each alone in
-their compressed bank.
+The base is the latency of a quad whose footprints all miss the decoded
+cache and whose blocks are each alone in their compressed bank. Measured on
+the RTL by the latency run, it is 20 cycles, so the worst quad of section 5.2
+takes 23. A quad whose footprints all hit the decoded cache takes 12 cycles.
 
-.. The stage table is filled from the RTL's measured cycle counts.
+The testbench holds the design to these counts, not only to the limit. Every
+quad that the latency run times must take the base plus its further reads in
+the busiest bank. Every request that a run knows to hit must give its result
+12 cycles after its request handshake, or in the cycle after the result ahead
+of it when results queue, and not a cycle later or earlier.
 
 5.2 Worst quads
 ---------------
@@ -593,12 +599,13 @@ Run               What it checks
 ================  ====================================================================
 workload          a sweep over all six faces where every footprint hits, interior,
                   edge and corner footprints at their natural rate, four samples
-                  offered every cycle; prints hit_samples_per_cycle and gives the
-                  activity for power
+                  offered every cycle, each result in its cycle of section 5.1;
+                  prints hit_samples_per_cycle and gives the activity for power
 latency           one request at a time, every footprint missing the decoded cache
                   and hitting the compressed cache, including requests with four
                   distinct blocks in one compressed bank on one, two and three faces;
-                  prints latency_interior_cycles, latency_edge_cycles and
+                  each held to the cycle counts of section 5.1, its repeat as a hit
+                  too; prints latency_interior_cycles, latency_edge_cycles and
                   latency_corner_cycles
 corner            corner-heavy hit workload; prints corner_samples_per_cycle
 misses            misses and fills under random AXI latency and back-pressure on

@@ -166,6 +166,7 @@ module tmu_tb;
     int             group;
     bit             measure;
     bit             timed;
+    bit             hit;
     bit             either;
     bit [3:0][31:0] alternate;
   } request_t;
@@ -179,6 +180,9 @@ module tmu_tb;
     int              group;
     bit              measure;
     bit              timed;
+    bit              hit;
+    bit              hit_paced;
+    int              busiest;
     bit              either;
     bit [3:0][31:0]  alternate;
   } expected_t;
@@ -207,6 +211,13 @@ module tmu_tb;
   bit     record_latency         = 1'b0;
   int     latency_max [3]        = '{-1, -1, -1};
   int     last_latency           = 0;
+
+  // Cycle counts of specification section 5.1, from request handshake to
+  // result handshake with nothing else in flight
+  localparam int HIT_LATENCY  = 12;
+  localparam int FILL_LATENCY = 20;
+
+  longint last_handshake         = -1;
 
   string  test_name              = "workload";
   int     seed                   = 1;
@@ -268,6 +279,8 @@ module tmu_tb;
     item.group    = request_current.group;
     item.measure  = request_current.measure;
     item.timed    = request_current.timed;
+    item.hit      = request_current.hit;
+    item.busiest  = item.timed ? quad_busiest(item.sample) : 0;
     item.either   = request_current.either;
     item.alternate = request_current.alternate;
     item.kind     = 0;
@@ -283,6 +296,7 @@ module tmu_tb;
       end
       item.texel[lane] = sample_texel(descriptors[item.sample[lane][49:47]], item.sample[lane]);
     end
+    item.hit_paced = item.hit && (expected.size() == 0 || expected[$].hit_paced);
     expected.push_back(item);
     in_flight_group[item.group]++;
     if (item.measure) begin
@@ -316,10 +330,15 @@ module tmu_tb;
                                describe_sample(item.sample[lane])));
       end
     end
-    latency      = int'(tex_cycle - item.accepted);
-    last_latency = latency;
+    latency        = int'(tex_cycle - item.accepted);
+    last_latency   = latency;
+    last_handshake = tex_cycle;
     if (item.timed && latency > latency_max[item.kind]) begin
       latency_max[item.kind] = latency;
+    end
+    if (item.timed && latency != FILL_LATENCY + item.busiest - 1) begin
+      report_error($sformatf("result %0d (tag %h) took %0d cycles with %0d blocks in its busiest bank, expected %0d",
+                             results_checked, item.tag, latency, item.busiest, FILL_LATENCY + item.busiest - 1));
     end
     if (verbose) begin
       $display("RESULT %0d tag %h kind %0d latency %0d%s", results_checked, item.tag, item.kind, latency,
@@ -333,6 +352,8 @@ module tmu_tb;
 
   bit [136:0] result_held;
   bit         result_waiting = 1'b0;
+  bit         pace_reported  = 1'b0;
+  longint     due;
 
   always @(posedge tex_clk) begin
     tex_cycle++;
@@ -345,6 +366,7 @@ module tmu_tb;
         in_flight_group[g] = 0;
       end
       result_waiting = 1'b0;
+      pace_reported  = 1'b0;
       last_progress  = tex_cycle;
     end else begin
       if (req_ready !== 1'b0 && req_ready !== 1'b1) begin
@@ -353,6 +375,24 @@ module tmu_tb;
       if (rsp_valid !== 1'b0 && rsp_valid !== 1'b1) begin
         report_error("rsp_valid unknown");
       end
+
+      // A paced hit is due HIT_LATENCY cycles after its request, or in the
+      // cycle after the result ahead of it, whichever is later
+      if (expected.size() > 0 && expected[0].hit_paced) begin
+        due = expected[0].accepted + HIT_LATENCY;
+        if (last_handshake + 1 > due) begin
+          due = last_handshake + 1;
+        end
+        if (rsp_valid === 1'b1 && tex_cycle < due) begin
+          report_error($sformatf("hit result (tag %h) offered in cycle %0d, before its due cycle %0d",
+                                 expected[0].tag, tex_cycle, due));
+        end else if (rsp_valid !== 1'b1 && tex_cycle >= due && !pace_reported) begin
+          report_error($sformatf("hit result (tag %h) not offered in cycle %0d, its due cycle %0d",
+                                 expected[0].tag, tex_cycle, due));
+          pace_reported = 1'b1;
+        end
+      end
+
       if (req_valid && req_ready === 1'b1) begin
         request_taken = 1'b1;
         accept_request();
@@ -364,6 +404,7 @@ module tmu_tb;
       if (rsp_valid === 1'b1) begin
         if (rsp_ready) begin
           check_result();
+          pace_reported = 1'b0;
           last_progress = tex_cycle;
         end else begin
           result_waiting = 1'b1;
@@ -561,12 +602,16 @@ module tmu_tb;
   // Traffic helpers
   // ==========================================================================
 
-  task automatic issue(bit [3:0][63:0] sample, int group = 0, bit measure = 1'b0, bit timed = 1'b0);
+  // A hit is held to the cycle counts of specification section 5.1; mark
+  // only requests whose blocks are known to sit in the decoded cache
+  task automatic issue(bit [3:0][63:0] sample, int group = 0, bit measure = 1'b0, bit timed = 1'b0,
+                       bit hit = 1'b0);
     request_t request;
     request.sample  = sample;
     request.group   = group;
     request.measure = measure;
     request.timed   = timed;
+    request.hit     = hit;
     request.either  = 1'b0;
     request.alternate = '0;
     request_queue.push_back(request);
@@ -824,7 +869,7 @@ module tmu_tb;
 
     reads_before = axi_reads;
     foreach (pass_quads[i]) begin
-      issue(pass_quads[i], 0, 1'b1);
+      issue(pass_quads[i], 0, 1'b1, 1'b0, 1'b1);
     end
     wait_idle();
     if (axi_reads != reads_before) begin
@@ -889,7 +934,9 @@ module tmu_tb;
     end
     issue(quad);
     wait_idle();
-    issue(quad);
+
+    // The repeat hits, since a footprint has at most one block in each tag bank
+    issue(quad, 0, 1'b0, 1'b0, 1'b1);
     wait_idle();
     hit_latency = last_latency;
     invalidate(1);
@@ -1335,6 +1382,7 @@ module tmu_tb;
       request.group   = 3;
       request.measure = 1'b0;
       request.timed   = 1'b0;
+      request.hit     = 1'b0;
       request.either  = 1'b0;
       request_queue.push_back(request);
       wait_group_idle(3);
