@@ -621,14 +621,20 @@ errors            AXI error responses, unexpected read IDs, APB errors, descript
 resets            each reset alone in mid-traffic, an access in the first cycle after
                   each reset, resets at their minimum length alone and together
 stalls            rsp_ready held low until the result and tag FIFOs are full, with
-                  hits and misses; a tex_clk reset with every result FIFO holding
-                  results; SIZE writes alone, seen on every lane; prints
-                  backlog_requests
+                  hits and misses, each time taking exactly 20 requests; hits
+                  released from such a backlog, each in its cycle of section 5.1;
+                  a tex_clk reset with every result FIFO holding results; SIZE
+                  writes alone, seen on every lane; prints backlog_requests
 ================  ====================================================================
 
 Corner footprints never collide in a bank (section 3.1), so they run at the
 full rate. The corner run shows it, and its figure is held to the same goal of
 four samples per clock as the hit workload.
+
+With rsp_ready low the block takes 20 requests: two in the request skid
+buffer, sixteen in the tag FIFO and two in the result register. Each lane's
+path from its lane FIFO through the slice to its result FIFO holds as many,
+so the stalls run fails on a place lost anywhere on either path.
 
 The project's own checks cover what the sign-off command does not measure:
 the bank map and row hashes (``scripts/bank_map.py``), the four-state check

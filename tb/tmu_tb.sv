@@ -1715,18 +1715,19 @@ module tmu_tb;
   // Test: stalls
   // ==========================================================================
 
-  // Requests offered against rsp_ready held low, counted when none is taken
+  // Two in the request skid buffer, sixteen in the tag FIFO and two in the
+  // result register. Every lane's path from its FIFO to its result FIFO holds
+  // as many, so a place lost on any path shows as a smaller backlog.
+  localparam int BACKLOG_REQUESTS = 20;
+
+  // Quads offered against rsp_ready held low, counted when none is taken
   // for 200 cycles
-  task automatic fill_backlog(int descriptor, int requests, output int accepted);
-    bit [3:0][63:0] quad;
+  task automatic hold_backlog(bit [3:0][63:0] quads [$], bit hit, output int accepted);
     longint last_change;
     int outstanding;
     response_ready_percent = 0;
-    for (int n = 0; n < requests; n++) begin
-      for (int lane = 0; lane < 4; lane++) begin
-        quad[lane] = random_sample(descriptor);
-      end
-      issue(quad, 4);
+    foreach (quads[i]) begin
+      issue(quads[i], 4, 1'b0, 1'b0, hit);
     end
     outstanding = expected.size();
     last_change = tex_cycle;
@@ -1740,8 +1741,21 @@ module tmu_tb;
     accepted = outstanding;
   endtask
 
+  task automatic fill_backlog(int descriptor, int requests, output int accepted);
+    bit [3:0][63:0] quads [$];
+    bit [3:0][63:0] quad;
+    for (int n = 0; n < requests; n++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        quad[lane] = random_sample(descriptor);
+      end
+      quads.push_back(quad);
+    end
+    hold_backlog(quads, 1'b0, accepted);
+  endtask
+
   task automatic test_stalls();
     bit [3:0][63:0] quad;
+    bit [3:0][63:0] hit_quads [$];
     bit [63:0] shared;
     int accepted;
     int most;
@@ -1762,13 +1776,36 @@ module tmu_tb;
       if (accepted > most) begin
         most = accepted;
       end
-      if (accepted == 0) begin
-        report_error("no request taken with rsp_ready low");
+      if (accepted != BACKLOG_REQUESTS) begin
+        report_error($sformatf("%0d requests taken with rsp_ready low, expected %0d", accepted, BACKLOG_REQUESTS));
       end
       response_ready_percent = (round < 3) ? 100 : 30;
       wait_group_idle(4);
     end
     $display("FIGURE backlog_requests %0d", most);
+
+    // Hits behind rsp_ready held low: once it rises, every result must leave
+    // in the cycle after the one ahead of it
+    if (decoded_conflicts(0) != 0) begin
+      report_error("stall faces do not fit the decoded cache");
+    end
+    response_ready_percent = 100;
+    for (int n = 0; n < 24; n++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        quad[lane] = random_sample(0);
+      end
+      hit_quads.push_back(quad);
+      issue(quad, 4);
+    end
+    wait_group_idle(4);
+    for (int round = 0; round < 3; round++) begin
+      hold_backlog(hit_quads, 1'b1, accepted);
+      if (accepted != BACKLOG_REQUESTS) begin
+        report_error($sformatf("%0d hits taken with rsp_ready low, expected %0d", accepted, BACKLOG_REQUESTS));
+      end
+      response_ready_percent = 100;
+      wait_group_idle(4);
+    end
 
     // tex reset with every result FIFO holding results. The first request
     // after it has one block on lanes 0 to 2 and a corner on lane 3, so
