@@ -636,6 +636,10 @@ buffer, sixteen in the tag FIFO and two in the result register. Each lane's
 path from its lane FIFO through the slice to its result FIFO holds as many,
 so the stalls run fails on a place lost anywhere on either path.
 
+Every run fails on a reset that the bench holds for less than its minimum
+length in interface specification section 7, so no run rests on a reset
+that the design need not survive.
+
 The project's own checks cover what the sign-off command does not measure:
 the bank map and row hashes (``scripts/bank_map.py``), the four-state check
 that no control output is unknown after reset (``tests/xcheck.sh``), the

@@ -422,6 +422,33 @@ module tmu_tb;
   end
 
   // ==========================================================================
+  // Reset lengths
+  // ==========================================================================
+
+  // Interface specification section 7 gives each reset a minimum length, and
+  // a shorter one is outside what the design must survive. The bench may
+  // apply none, so a stimulus change cannot hide behind one. The 1 ps
+  // allowance covers the rounding of the bench's real-valued delays.
+  real tex_reset_fell = 0.0;
+  real fab_reset_fell = 0.0;
+  real apb_reset_fell = 0.0;
+
+  function automatic void check_reset_length(string name, real fell, real minimum);
+    if ($realtime - fell < minimum - 0.001) begin
+      report_error($sformatf("%s held low for %0.3f ns, below its minimum of %0.3f ns", name,
+                             $realtime - fell, minimum));
+    end
+  endfunction
+
+  always @(negedge tex_rst_n) tex_reset_fell = $realtime;
+  always @(negedge fab_rst_n) fab_reset_fell = $realtime;
+  always @(negedge apb_rst_n) apb_reset_fell = $realtime;
+
+  always @(posedge tex_rst_n) check_reset_length("tex_rst_n", tex_reset_fell, 8.0 * tex_period);
+  always @(posedge fab_rst_n) check_reset_length("fab_rst_n", fab_reset_fell, 16.0 * tex_period);
+  always @(posedge apb_rst_n) check_reset_length("apb_rst_n", apb_reset_fell, 8.0 * apb_period);
+
+  // ==========================================================================
   // APB driver and monitor
   // ==========================================================================
 
