@@ -135,6 +135,9 @@ scan-shift: build/tmu_slice/final.v build/tmu_top/final.v
 xcheck:
 	sh tests/xcheck.sh
 
+tag-credit:
+	sh tests/tag_credit.sh
+
 flat-timing: build/tmu_slice/final.spef build/tmu_top/final.spef
 	bash scripts/flat_timing.sh --out build/flat build/tmu_top build/tmu_slice
 
@@ -173,7 +176,7 @@ CI_STEPS := $(foreach level,$(LEVELS),signoff_$(level) early_$(level) layout_$(l
               floorplan_$(level) place_$(level)_wns place_$(level)_hold \
               route_$(level)_wns route_$(level)_hold route_$(level)_drc) \
             scan_shift_tmu_slice scan_shift_tmu_top cell_counts no_256x128 bank_map bank_map_doc ref_selftest \
-            xcheck bump_sources
+            xcheck tag_credit bump_sources
 
 # Constraints and exceptions are judged on the placed layout, macros,
 # supplies and routes on the routed one, which needs no GDS
@@ -249,7 +252,10 @@ ci-ref_selftest:
 ci-xcheck:
 	@$(CI_STEP) xcheck sh tests/xcheck.sh
 
+ci-tag_credit:
+	@$(CI_STEP) tag_credit sh tests/tag_credit.sh
+
 .PHONY: model kit kit-force check-256x128 synth synth-tmu_slice synth-tmu_top equiv early coverage \
-        scan-shift xcheck flat-timing level-targets cell-counts bank-map-doc bank-map-doc-check boundary-tables \
+        scan-shift xcheck tag-credit flat-timing level-targets cell-counts bank-map-doc bank-map-doc-check boundary-tables \
         design-bench signoff test ci-steps
 kit-force:

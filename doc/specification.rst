@@ -644,8 +644,12 @@ The project's own checks cover what the sign-off command does not measure:
 the bank map and row hashes (``scripts/bank_map.py``), the four-state check
 that no control output is unknown after reset (``tests/xcheck.sh``), the
 absence of 256x128 in every netlist and library that the flow reads
-(``scripts/check_no_256x128.sh``), and the floorplan and scan targets
-(``scripts/check_floorplan.tcl``).
+(``scripts/check_no_256x128.sh``), the floorplan and scan targets
+(``scripts/check_floorplan.tcl``), and a proof by induction that the request
+stage never pushes the tag FIFO when it is full nor pops it when it is empty
+(``tests/tag_credit.sh``). The proof takes the request stage and the join as
+the top connects them, with any lane credit returns and with each slice
+offering a result only for a footprint that it was sent.
 
 13 Protocol models
 ==================
