@@ -73,13 +73,23 @@ The limitations below hold for this release.
 * The scan chains are flushed in simulation on the routed netlists. No
   test patterns are delivered.
 * Mutants that survive the testbench are listed with the reason none of
-  its checks can see them. In the slice's draw, two change only test-mode or
-  sub-cycle clock behaviour that a functional bench cannot see (the reset
-  synchronizer's bypass held off, the clock gate passing its latched
-  enable), one delays the filter's input by a cycle while its second stage
-  is stalled, for which the specification gives no throughput to check, and
-  one leaves a lane's tracking state set across a reset shorter than the
-  specification allows. In the top's draw, one lets the tag FIFO push when
-  full, which its credits never allow, and one flips a bit of the tag credit
-  counter, which at most adds a cycle of latency (24 cycles, the
-  specification's limit).
+  its checks can see them. Of the six in the release run's draws, the
+  testbench now kills two, as the mutant checks of both levels at commit
+  d95e321 show. The slice's filter input delayed while its second stage is
+  stalled holds one footprint fewer behind rsp_ready, and the stalls run
+  now requires a backlog of 20 requests. The flipped bit of the top's tag
+  credit counter makes results a cycle late, and the bench now holds every
+  timed result and every known hit to its cycle (specification, section
+  5.1). Four stay, and no input reaches them. The tag FIFO is never full
+  when pushed, which ``tests/tag_credit.sh`` proves by induction, so letting
+  it push when full changes nothing. The lane's tracking state left without
+  its reset is cleared by any slice reset of four cycles, and every
+  tex_rst_n pulse holds the slice's reset for at least five cycles through
+  the top's synchronizer, the south copy and the slice's own. The bench now
+  fails any reset shorter than its minimum. The reset synchronizer's bypass
+  held off acts only with test_mode high. The RTL runs hold it low, and the
+  scan shift run, which raises it, simulates the routed netlists, which
+  carry no RTL mutant. The clock gate passing its latched enable clocks the
+  block bus register half a cycle early on the same data. That would differ
+  only with a bus valid in two cycles in a row, which one block outstanding
+  for each bus rules out.
