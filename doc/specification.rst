@@ -202,10 +202,16 @@ pipeline for that case is given in section 5.1 and the worst quads in 5.2.
 5.1 Base pipeline
 -----------------
 
-The stages below are those of a footprint whose blocks are each alone in
-their compressed bank.
+The base is the latency of a quad whose footprints all miss the decoded
+cache and whose blocks are each alone in their compressed bank. Measured on
+the RTL by the latency run, it is 20 cycles, so the worst quad of section 5.2
+takes 23. A quad whose footprints all hit the decoded cache takes 12 cycles.
 
-.. The stage table is filled from the RTL's measured cycle counts.
+The testbench holds the design to these counts, not only to the limit. Every
+quad that the latency run times must take the base plus its further reads in
+the busiest bank. Every request that a run knows to hit must give its result
+12 cycles after its request handshake, or in the cycle after the result ahead
+of it when results queue, and not a cycle later or earlier.
 
 5.2 Worst quads
 ---------------
@@ -600,12 +606,13 @@ Run               What it checks
 ================  ====================================================================
 workload          a sweep over all six faces where every footprint hits, interior,
                   edge and corner footprints at their natural rate, four samples
-                  offered every cycle; prints hit_samples_per_cycle and gives the
-                  activity for power
+                  offered every cycle, each result in its cycle of section 5.1;
+                  prints hit_samples_per_cycle and gives the activity for power
 latency           one request at a time, every footprint missing the decoded cache
                   and hitting the compressed cache, including requests with four
                   distinct blocks in one compressed bank on one, two and three faces;
-                  prints latency_interior_cycles, latency_edge_cycles and
+                  each held to the cycle counts of section 5.1, its repeat as a hit
+                  too; prints latency_interior_cycles, latency_edge_cycles and
                   latency_corner_cycles
 corner            corner-heavy hit workload; prints corner_samples_per_cycle
 misses            misses and fills under random AXI latency and back-pressure on
@@ -621,21 +628,35 @@ errors            AXI error responses, unexpected read IDs, APB errors, descript
 resets            each reset alone in mid-traffic, an access in the first cycle after
                   each reset, resets at their minimum length alone and together
 stalls            rsp_ready held low until the result and tag FIFOs are full, with
-                  hits and misses; a tex_clk reset with every result FIFO holding
-                  results; SIZE writes alone, seen on every lane; prints
-                  backlog_requests
+                  hits and misses, each time taking exactly 20 requests; hits
+                  released from such a backlog, each in its cycle of section 5.1;
+                  a tex_clk reset with every result FIFO holding results; SIZE
+                  writes alone, seen on every lane; prints backlog_requests
 ================  ====================================================================
 
 Corner footprints never collide in a bank (section 3.1), so they run at the
 full rate. The corner run shows it, and its figure is held to the same goal of
 four samples per clock as the hit workload.
 
+With rsp_ready low the block takes 20 requests: two in the request skid
+buffer, sixteen in the tag FIFO and two in the result register. Each lane's
+path from its lane FIFO through the slice to its result FIFO holds as many,
+so the stalls run fails on a place lost anywhere on either path.
+
+Every run fails on a reset that the bench holds for less than its minimum
+length in interface specification section 7, so no run rests on a reset
+that the design need not survive.
+
 The project's own checks cover what the sign-off command does not measure:
 the bank map and row hashes (``scripts/bank_map.py``), the four-state check
 that no control output is unknown after reset (``tests/xcheck.sh``), the
 absence of 256x128 in every netlist and library that the flow reads
-(``scripts/check_no_256x128.sh``), and the floorplan and scan targets
-(``scripts/check_floorplan.tcl``).
+(``scripts/check_no_256x128.sh``), the floorplan and scan targets
+(``scripts/check_floorplan.tcl``), and a proof by induction that the request
+stage never pushes the tag FIFO when it is full nor pops it when it is empty
+(``tests/tag_credit.sh``). The proof takes the request stage and the join as
+the top connects them, with any lane credit returns and with each slice
+offering a result only for a footprint that it was sent.
 
 13 Protocol models
 ==================

@@ -166,6 +166,7 @@ module tmu_tb;
     int             group;
     bit             measure;
     bit             timed;
+    bit             hit;
     bit             either;
     bit [3:0][31:0] alternate;
   } request_t;
@@ -179,6 +180,9 @@ module tmu_tb;
     int              group;
     bit              measure;
     bit              timed;
+    bit              hit;
+    bit              hit_paced;
+    int              busiest;
     bit              either;
     bit [3:0][31:0]  alternate;
   } expected_t;
@@ -207,6 +211,13 @@ module tmu_tb;
   bit     record_latency         = 1'b0;
   int     latency_max [3]        = '{-1, -1, -1};
   int     last_latency           = 0;
+
+  // Cycle counts of specification section 5.1, from request handshake to
+  // result handshake with nothing else in flight
+  localparam int HIT_LATENCY  = 12;
+  localparam int FILL_LATENCY = 20;
+
+  longint last_handshake         = -1;
 
   string  test_name              = "workload";
   int     seed                   = 1;
@@ -268,6 +279,8 @@ module tmu_tb;
     item.group    = request_current.group;
     item.measure  = request_current.measure;
     item.timed    = request_current.timed;
+    item.hit      = request_current.hit;
+    item.busiest  = item.timed ? quad_busiest(item.sample) : 0;
     item.either   = request_current.either;
     item.alternate = request_current.alternate;
     item.kind     = 0;
@@ -283,6 +296,7 @@ module tmu_tb;
       end
       item.texel[lane] = sample_texel(descriptors[item.sample[lane][49:47]], item.sample[lane]);
     end
+    item.hit_paced = item.hit && (expected.size() == 0 || expected[$].hit_paced);
     expected.push_back(item);
     in_flight_group[item.group]++;
     if (item.measure) begin
@@ -316,10 +330,15 @@ module tmu_tb;
                                describe_sample(item.sample[lane])));
       end
     end
-    latency      = int'(tex_cycle - item.accepted);
-    last_latency = latency;
+    latency        = int'(tex_cycle - item.accepted);
+    last_latency   = latency;
+    last_handshake = tex_cycle;
     if (item.timed && latency > latency_max[item.kind]) begin
       latency_max[item.kind] = latency;
+    end
+    if (item.timed && latency != FILL_LATENCY + item.busiest - 1) begin
+      report_error($sformatf("result %0d (tag %h) took %0d cycles with %0d blocks in its busiest bank, expected %0d",
+                             results_checked, item.tag, latency, item.busiest, FILL_LATENCY + item.busiest - 1));
     end
     if (verbose) begin
       $display("RESULT %0d tag %h kind %0d latency %0d%s", results_checked, item.tag, item.kind, latency,
@@ -333,6 +352,8 @@ module tmu_tb;
 
   bit [136:0] result_held;
   bit         result_waiting = 1'b0;
+  bit         pace_reported  = 1'b0;
+  longint     due;
 
   always @(posedge tex_clk) begin
     tex_cycle++;
@@ -345,6 +366,7 @@ module tmu_tb;
         in_flight_group[g] = 0;
       end
       result_waiting = 1'b0;
+      pace_reported  = 1'b0;
       last_progress  = tex_cycle;
     end else begin
       if (req_ready !== 1'b0 && req_ready !== 1'b1) begin
@@ -353,6 +375,24 @@ module tmu_tb;
       if (rsp_valid !== 1'b0 && rsp_valid !== 1'b1) begin
         report_error("rsp_valid unknown");
       end
+
+      // A paced hit is due HIT_LATENCY cycles after its request, or in the
+      // cycle after the result ahead of it, whichever is later
+      if (expected.size() > 0 && expected[0].hit_paced) begin
+        due = expected[0].accepted + HIT_LATENCY;
+        if (last_handshake + 1 > due) begin
+          due = last_handshake + 1;
+        end
+        if (rsp_valid === 1'b1 && tex_cycle < due) begin
+          report_error($sformatf("hit result (tag %h) offered in cycle %0d, before its due cycle %0d",
+                                 expected[0].tag, tex_cycle, due));
+        end else if (rsp_valid !== 1'b1 && tex_cycle >= due && !pace_reported) begin
+          report_error($sformatf("hit result (tag %h) not offered in cycle %0d, its due cycle %0d",
+                                 expected[0].tag, tex_cycle, due));
+          pace_reported = 1'b1;
+        end
+      end
+
       if (req_valid && req_ready === 1'b1) begin
         request_taken = 1'b1;
         accept_request();
@@ -364,6 +404,7 @@ module tmu_tb;
       if (rsp_valid === 1'b1) begin
         if (rsp_ready) begin
           check_result();
+          pace_reported = 1'b0;
           last_progress = tex_cycle;
         end else begin
           result_waiting = 1'b1;
@@ -379,6 +420,33 @@ module tmu_tb;
       end
     end
   end
+
+  // ==========================================================================
+  // Reset lengths
+  // ==========================================================================
+
+  // Interface specification section 7 gives each reset a minimum length, and
+  // a shorter one is outside what the design must survive. The bench may
+  // apply none, so a stimulus change cannot hide behind one. The 1 ps
+  // allowance covers the rounding of the bench's real-valued delays.
+  real tex_reset_fell = 0.0;
+  real fab_reset_fell = 0.0;
+  real apb_reset_fell = 0.0;
+
+  function automatic void check_reset_length(string name, real fell, real minimum);
+    if ($realtime - fell < minimum - 0.001) begin
+      report_error($sformatf("%s held low for %0.3f ns, below its minimum of %0.3f ns", name,
+                             $realtime - fell, minimum));
+    end
+  endfunction
+
+  always @(negedge tex_rst_n) tex_reset_fell = $realtime;
+  always @(negedge fab_rst_n) fab_reset_fell = $realtime;
+  always @(negedge apb_rst_n) apb_reset_fell = $realtime;
+
+  always @(posedge tex_rst_n) check_reset_length("tex_rst_n", tex_reset_fell, 8.0 * tex_period);
+  always @(posedge fab_rst_n) check_reset_length("fab_rst_n", fab_reset_fell, 16.0 * tex_period);
+  always @(posedge apb_rst_n) check_reset_length("apb_rst_n", apb_reset_fell, 8.0 * apb_period);
 
   // ==========================================================================
   // APB driver and monitor
@@ -561,12 +629,16 @@ module tmu_tb;
   // Traffic helpers
   // ==========================================================================
 
-  task automatic issue(bit [3:0][63:0] sample, int group = 0, bit measure = 1'b0, bit timed = 1'b0);
+  // A hit is held to the cycle counts of specification section 5.1; mark
+  // only requests whose blocks are known to sit in the decoded cache
+  task automatic issue(bit [3:0][63:0] sample, int group = 0, bit measure = 1'b0, bit timed = 1'b0,
+                       bit hit = 1'b0);
     request_t request;
     request.sample  = sample;
     request.group   = group;
     request.measure = measure;
     request.timed   = timed;
+    request.hit     = hit;
     request.either  = 1'b0;
     request.alternate = '0;
     request_queue.push_back(request);
@@ -824,7 +896,7 @@ module tmu_tb;
 
     reads_before = axi_reads;
     foreach (pass_quads[i]) begin
-      issue(pass_quads[i], 0, 1'b1);
+      issue(pass_quads[i], 0, 1'b1, 1'b0, 1'b1);
     end
     wait_idle();
     if (axi_reads != reads_before) begin
@@ -889,7 +961,9 @@ module tmu_tb;
     end
     issue(quad);
     wait_idle();
-    issue(quad);
+
+    // The repeat hits, since a footprint has at most one block in each tag bank
+    issue(quad, 0, 1'b0, 1'b0, 1'b1);
     wait_idle();
     hit_latency = last_latency;
     invalidate(1);
@@ -1335,6 +1409,7 @@ module tmu_tb;
       request.group   = 3;
       request.measure = 1'b0;
       request.timed   = 1'b0;
+      request.hit     = 1'b0;
       request.either  = 1'b0;
       request_queue.push_back(request);
       wait_group_idle(3);
@@ -1667,18 +1742,19 @@ module tmu_tb;
   // Test: stalls
   // ==========================================================================
 
-  // Requests offered against rsp_ready held low, counted when none is taken
+  // Two in the request skid buffer, sixteen in the tag FIFO and two in the
+  // result register. Every lane's path from its FIFO to its result FIFO holds
+  // as many, so a place lost on any path shows as a smaller backlog.
+  localparam int BACKLOG_REQUESTS = 20;
+
+  // Quads offered against rsp_ready held low, counted when none is taken
   // for 200 cycles
-  task automatic fill_backlog(int descriptor, int requests, output int accepted);
-    bit [3:0][63:0] quad;
+  task automatic hold_backlog(bit [3:0][63:0] quads [$], bit hit, output int accepted);
     longint last_change;
     int outstanding;
     response_ready_percent = 0;
-    for (int n = 0; n < requests; n++) begin
-      for (int lane = 0; lane < 4; lane++) begin
-        quad[lane] = random_sample(descriptor);
-      end
-      issue(quad, 4);
+    foreach (quads[i]) begin
+      issue(quads[i], 4, 1'b0, 1'b0, hit);
     end
     outstanding = expected.size();
     last_change = tex_cycle;
@@ -1692,8 +1768,21 @@ module tmu_tb;
     accepted = outstanding;
   endtask
 
+  task automatic fill_backlog(int descriptor, int requests, output int accepted);
+    bit [3:0][63:0] quads [$];
+    bit [3:0][63:0] quad;
+    for (int n = 0; n < requests; n++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        quad[lane] = random_sample(descriptor);
+      end
+      quads.push_back(quad);
+    end
+    hold_backlog(quads, 1'b0, accepted);
+  endtask
+
   task automatic test_stalls();
     bit [3:0][63:0] quad;
+    bit [3:0][63:0] hit_quads [$];
     bit [63:0] shared;
     int accepted;
     int most;
@@ -1714,13 +1803,36 @@ module tmu_tb;
       if (accepted > most) begin
         most = accepted;
       end
-      if (accepted == 0) begin
-        report_error("no request taken with rsp_ready low");
+      if (accepted != BACKLOG_REQUESTS) begin
+        report_error($sformatf("%0d requests taken with rsp_ready low, expected %0d", accepted, BACKLOG_REQUESTS));
       end
       response_ready_percent = (round < 3) ? 100 : 30;
       wait_group_idle(4);
     end
     $display("FIGURE backlog_requests %0d", most);
+
+    // Hits behind rsp_ready held low: once it rises, every result must leave
+    // in the cycle after the one ahead of it
+    if (decoded_conflicts(0) != 0) begin
+      report_error("stall faces do not fit the decoded cache");
+    end
+    response_ready_percent = 100;
+    for (int n = 0; n < 24; n++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        quad[lane] = random_sample(0);
+      end
+      hit_quads.push_back(quad);
+      issue(quad, 4);
+    end
+    wait_group_idle(4);
+    for (int round = 0; round < 3; round++) begin
+      hold_backlog(hit_quads, 1'b1, accepted);
+      if (accepted != BACKLOG_REQUESTS) begin
+        report_error($sformatf("%0d hits taken with rsp_ready low, expected %0d", accepted, BACKLOG_REQUESTS));
+      end
+      response_ready_percent = 100;
+      wait_group_idle(4);
+    end
 
     // tex reset with every result FIFO holding results. The first request
     // after it has one block on lanes 0 to 2 and a corner on lane 3, so
