@@ -281,12 +281,14 @@ slice's error on extracted wires and cuts its delay chain, or moves its pin
 up the tree, until the error is within 10 ps, and routes again. It judges
 each block bus copy's clock gate by the mean of its 128 registers in the
 same way and moves the gate up the tree while they are more than 20 ps
-late, because the copies' registers are port registers held to the port
-register skew limit of 35.7 ps. The SDC is then read again, so that the port
+late. The balance was made when the copies' registers still began and ended
+scan chains, and so were port registers held to the port register skew limit
+of 35.7 ps. The flow keeps it. The SDC is then read again, so that the port
 budgets count from the register nearest the balanced trees' mean. The head
-address slots' gates are not balanced: in the release run one of their
-registers stands 43.5 ps after the mean, which is the top's one open sign-off
-item (run records top_gate_balance and release_1_0).
+address slots' gates are not balanced. Their registers face no port, because
+no scan chain starts or ends behind a clock gate (section 9), and on the
+routed top of commit fbc5ae8 the latest of them stood 21.3 ps after the mean
+on the flow's extraction (run records top_gate_balance and top_chain_ends).
 
 The two modes are listed below.
 

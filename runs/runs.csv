@@ -75,3 +75,6 @@ top_bus_gates_sdc_reread,tmu_top,final,13.0,0.0,7.8,0.0971,0,13559.2,76.23,top_g
 top_gates_rehung,tmu_top,final,6.4,0.0,7.2,0.0971,0,13687.7,76.33,top_gate_balance.rst
 top_head_gates_rehung,tmu_top,final,-1.0,-1.0,6.0,0.0971,0,13854.8,76.45,top_gate_balance.rst
 top_late_registers_moved,tmu_top,final,7.2,0.0,4.1,0.0971,0,14046.0,76.59,top_gate_balance.rst
+top_chain_ends_first_in_order,tmu_top,final,-16.0,-107.5,-12.2,not kept,not kept,not kept,not kept,top_chain_ends.rst
+top_chain_ends_nearest_port,tmu_top,final,16.4,0.0,6.2,0.0973,0,13830.1,76.43,top_chain_ends.rst
+top_chain_ends_twelve_gates,tmu_top,8_eco (stopped),not reached,not reached,not reached,0.0973,not reached,not reached,not reached,top_chain_ends.rst

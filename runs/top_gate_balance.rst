@@ -7,10 +7,9 @@ led by compressed bank 0's head address registers) and four data pins over
 the 0.32 ns slew limit, and flat timing read -1.6 ps at SS (run record
 ``release_1_0``). The flow's final report read -2.0 ps on three endpoints.
 
-Run 3 is commit 812986a; runs 4, 5 and 6 are the branches
-``try-gates-rehung`` (ab9e6e9), ``try-head-gates-rehung`` (b34aa46) and
-``try-late-registers`` (a1ed490); the scripts of runs 1 and 2 were changed
-in place into run 3's and were not committed. Every run below changes only the routed ECO
+Run 3 is commit 812986a. The scripts of runs 1 and 2 were changed in place
+into run 3's, and those of runs 4, 5 and 6 were trial branches that are not
+part of the repository. Every run below changes only the routed ECO
 stage, at 8 threads. Where a setting of the level changed, the flow was run
 again from the floorplan, and the stages before the ECO stage gave the same
 figures each time as for commit 5443f18 (placement overflow 0.0971, 0 router
