@@ -157,9 +157,9 @@ specification, section 5.2).
 
 The block has one supply net, VDD, with VSS as its return, so both rails
 carry the same current. At the hit workload of the testbench the whole block
-drew 464.43 mW at the typical corner, counting each slice at the 86.28 mW of
+drew 464.69 mW at the typical corner, counting each slice at the 86.48 mW of
 the slice's own run (sign-off runs of tmu_top and tmu_slice in the release
-run, layouts of commit 413e66e). These figures rest on the typical-only SRAM
+1.1 run, layouts of commit fbc5ae8). These figures rest on the typical-only SRAM
 views and are estimates.
 
 The 3% static drop limit of each rail is shared between the levels, 1.0% for
@@ -170,9 +170,9 @@ ahead of those pins is outside it. The measured drops are listed below.
 =======  =====  ==========================  ==============================================
 Level    Share  Worst rail                  Run
 =======  =====  ==========================  ==============================================
-slice    1.0%   0.86% (VDD; VSS 0.71%)      Sign-off run of tmu_slice, release run
-top      2.0%   1.65% (VDD; VSS 1.53%)      Sign-off run of tmu_top, release run
-both     3.0%   2.51% (VDD; VSS 2.24%)      Targets across levels, release run
+slice    1.0%   0.86% (VDD; VSS 0.66%)      Sign-off run of tmu_slice, release 1.1 run
+top      2.0%   1.65% (VDD; VSS 1.54%)      Sign-off run of tmu_top, release 1.1 run
+both     3.0%   2.51% (VDD; VSS 2.20%)      Targets across levels, release 1.1 run
 =======  =====  ==========================  ==============================================
 
 The top's drop is computed with each rail fed from bumps at a 50 um pitch in
@@ -237,9 +237,8 @@ of them against the netlist.
 9 Open items
 ============
 
-The top is not signed off. Its open items, with their figures, are the list
-in ``signoff/pending``, whose figures come from the sign-off run of tmu_top in
-the release run, on the layouts of commit 413e66e (run record
-``runs/release_1_0.rst``).
+Both levels are signed off in the release 1.1 run, on the layouts of commit
+fbc5ae8 (run record ``runs/release_1_1.rst``), and ``signoff/pending`` lists
+no open item.
 
 .. include:: generated/open_items.rst

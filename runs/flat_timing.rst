@@ -1,8 +1,28 @@
 Flat timing across the hierarchy
 ================================
 
-0. Release run
---------------
+Release 1.1 run
+---------------
+
+``make flat-timing`` in the release 1.1 run (layouts of commit fbc5ae8, run
+record ``release_1_1``) passed every session, in 494 s:
+
+==========  ==========  ==========  ==========  ==========  =============
+Session     Setup WNS   Setup       Hold WNS    Hold        Unconstrained
+            (ps)        failing     (ps)        failing     endpoints
+==========  ==========  ==========  ==========  ==========  =============
+func slow   +17.1       0           +13.5       0           0
+func fast   +163.5      0           +6.2        0           0
+shift slow  +461.4      0           +13.5       0           0
+shift fast  +1210.0     0           +6.2        0           0
+==========  ==========  ==========  ==========  ==========  =============
+
+The top's own sign-off read +24.5 ps setup at SS on the same layout with the
+slices' timing views, 7.4 ps more than the flat view, and +5.9 ps hold at FF
+against the flat view's +6.2 ps.
+
+0. Release 1.0 run
+------------------
 
 ``make flat-timing`` in the release run (layouts of commit 413e66e, run
 record ``release_1_0``) passed every session, in 524 s:

@@ -1,8 +1,20 @@
 Sign-off runs of tmu_slice
 ==========================
 
-0. Release run
---------------
+Release 1.1 run
+---------------
+
+The release 1.1 run's sign-off of the slice, on the layouts of commit
+fbc5ae8 (scan chains that start and end on ungated flip-flops), passes::
+
+    SIGNOFF PASS tmu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Figures of the run: setup +29.5 ps (func SS), hold +7.6 ps, clock slew
+36.2 ps, port register skew 21.4 ps, IR drop 0.86% (VDD), power 86.48 mW,
+62,119 placed cells, die 118.422 x 175.770 um (run record ``release_1_1``).
+
+0. Release 1.0 run
+------------------
 
 The release run's sign-off of the slice, on the layouts of commit 413e66e
 (every figure as in the run of commit 5443f18), passes::

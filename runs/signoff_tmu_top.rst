@@ -1,8 +1,26 @@
 Sign-off runs of tmu_top
 ========================
 
-0. Release run
---------------
+Release 1.1 run
+---------------
+
+The release 1.1 run's sign-off of the top, on the layouts of commit fbc5ae8
+(scan chains that start and end on ungated flip-flops), passes every check.
+Excerpts (the full verdict lines are in the run record ``release_1_1``)::
+
+    PASS  slack        39 of 39 items passed, 736 s
+    PASS  ir           2 of 2 items passed, 1633 s
+    PASS  drc          3 of 3 items passed, 2136 s
+    PASS  clocks       22 of 22 items passed, 2658 s
+    SIGNOFF PASS tmu_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Figures of the run: setup +24.5 ps (func SS), hold +5.9 ps (func FF), clock
+slew 36.2 ps, port register skew 20.5 ps, IR drop 1.65% (VDD), power
+464.7 mW, 90,105 placed cells, die 505.656 x 272.700 um. The runs that led
+to this layout are in the run record ``top_chain_ends``.
+
+0. Release 1.0 run
+------------------
 
 The release run's sign-off of the top, on the layouts of commit 413e66e
 (flow of commit 812986a: constraints read again after the trees' balance,
