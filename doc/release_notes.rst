@@ -25,8 +25,9 @@ signoff`` run (signoff 1.6d, run record release_1_1). Its verdicts:
 * The project's own checks (scan shift, four-state reset, flat timing at SS
   and FF in both modes, targets across levels, floorplan, cell counts,
   256x128, bump feed points) all pass.
-* ``signoff run --release`` on each level followed in the same working copy
-  (run record release_1_1, section 3).
+* ``signoff run --release`` in the same working copy: tmu_slice SIGNOFF
+  PASS (29 checks, the record compared), tmu_top SIGNOFF PASS
+  (30 checks, the record compared).
 * ``make handoff`` wrote the 20 views of section 2.1 from the same
   databases and read each back without an error.
 

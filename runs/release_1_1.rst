@@ -165,6 +165,92 @@ ended, and wrote 20 views and the manifest into ``build/handoff`` in 1 min
 --------------
 
 After the run above, ``signoff run signoff/LEVEL.toml --release --out
-build/release/LEVEL`` was started on each level in the same working copy,
-one at a time, against the figures that the run wrote to
-``runs/signoff.csv``. Their verdicts are added here when both have ended.
+build/release/LEVEL`` ran on each level in the same working copy, one at a
+time (the release bars: nothing may be open), against the figures that the
+run wrote to ``runs/signoff.csv``. Both levels pass them. The top's run shared the
+machine with a CI run. Verdict lines, without their notes, each line cut at
+330 characters::
+
+    signoff 1.6d: tmu_slice (block, asap7); logs in /var/cache/tmu-rel11/release/tmu_slice
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 1 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 34 s
+    PASS  grid         7 of 7 items passed, 38 s
+    PASS  size         2 of 2 items passed, 44 s
+    PASS  structure    6 of 6 items passed, 49 s
+    PASS  macros       11 of 11 items passed, 99 s
+    PASS  equiv        6 of 6 items passed, 100 s
+    PASS  bench        13 of 13 items passed, 165 s
+    PASS  crossings    3 of 3 items passed, 178 s
+    PASS  lvs          7 of 7 items passed, 289 s
+    PASS  electrical   13 of 13 items passed, 548 s
+    PASS  parasitics   3 of 3 items passed, 550 s
+    PASS  slack        39 of 39 items passed, 554 s
+    PASS  corners      11 of 11 items passed, 555 s
+    PASS  coverage     3 of 3 items passed, 555 s
+    PASS  routing      6 of 6 items passed, 572 s
+    PASS  drc          3 of 3 items passed, 747 s
+    PASS  gatesim      20 of 20 items passed, 749 s
+    PASS  mutants      2 of 2 items passed, 792 s
+    PASS  power        3 of 3 items passed, 1100 s
+    PASS  ir           2 of 2 items passed, 1188 s
+    PASS  rtl          7 of 7 items passed, 1283 s
+    PASS  exceptions   3 of 3 items passed, 1484 s
+    PASS  clocks       10 of 10 items passed, 1484 s
+    PASS  constrained  19 of 19 items passed, 1484 s
+    PASS  sdc          20 of 20 items passed, 1485 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS tmu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    signoff 1.6d: tmu_top (block, asap7); logs in /var/cache/tmu-rel11/release/tmu_top
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 68 s
+    PASS  placement    4 of 4 items passed, 70 s
+    PASS  structure    7 of 7 items passed, 75 s
+    PASS  equiv        6 of 6 items passed, 129 s
+    PASS  bench        15 of 15 items passed, 134 s
+    PASS  grid         7 of 7 items passed, 162 s
+    PASS  crossings    5 of 5 items passed, 240 s
+    PASS  coverage     5 of 5 items passed, 250 s
+    PASS  mutants      3 of 3 items passed, 464 s
+    PASS  parasitics   3 of 3 items passed, 738 s
+    PASS  electrical   13 of 13 items passed, 738 s
+    PASS  slack        39 of 39 items passed, 755 s
+    PASS  corners      11 of 11 items passed, 760 s
+    PASS  gatesim      20 of 20 items passed, 844 s
+    PASS  macros       15 of 15 items passed, 873 s
+    PASS  rtl          6 of 6 items passed, 913 s
+    PASS  power        5 of 5 items passed, 1174 s
+    PASS  lvs          7 of 7 items passed, 1203 s
+    PASS  ir           2 of 2 items passed, 1645 s
+    PASS  routing      6 of 6 items passed, 1699 s
+    PASS  drc          3 of 3 items passed, 2438 s
+    PASS  constrained  19 of 19 items passed, 2955 s
+    PASS  exceptions   3 of 3 items passed, 2956 s
+    PASS  clocks       22 of 22 items passed, 2956 s
+    PASS  sdc          22 of 22 items passed, 2956 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS tmu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+4 Continuous integration
+------------------------
+
+``bash .ci/run`` ran with an empty HOME in two clean checkouts, each at the
+lowest scheduling priority beside a release step. At commit 9d91abe, beside
+the sign-off run of section 1, it gave 30 passed, 0 failed and no listed miss
+in 1,694 s. At commit dd63e52, whose ``runs/signoff.csv`` is the run's
+record, beside the top's release run, it gave 30 passed, 0 failed and no
+listed miss in 2,491 s, over the 30 minutes that CI allows. Neither time was
+taken on an idle machine.
