@@ -31,6 +31,9 @@ signoff`` run (signoff 1.6d, run record release_1_1). Its verdicts:
 * ``make handoff`` wrote the 20 views of section 2.1 from the same
   databases and read each back without an error.
 
+Both levels are signed off. The runs are recorded at commit 170f343, the
+release commit of 1.1, and later commits change documents only.
+
 1.1 Changes from release 1.0
 ----------------------------
 

@@ -244,6 +244,7 @@ machine with a CI run. Verdict lines, without their notes, each line cut at
     N/A   faults       no [[fault]] is listed for this run
     PASS  record       21 of 21 items passed, 0 s
     SIGNOFF PASS tmu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 4 Continuous integration
 ------------------------
 
