@@ -31,7 +31,7 @@
     "rtl/tmu_skid.sv",
     "rtl/tmu_slice.sv",
     "rtl/tmu_slice_blk_input.sv",
-    "rtl/tmu_sram_256x128.sv",
+    "rtl/tmu_sram_pair_256x64.sv",
     "rtl/tmu_sram_256x32.sv",
     "rtl/tmu_sram_64x28.sv",
     "rtl/tmu_sync.sv",

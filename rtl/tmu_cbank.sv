@@ -165,21 +165,23 @@ module tmu_cbank
   assign tag_wdata  = {4'b0000, head_addr[fill_slot][35:8]};
 
   tmu_sram_256x32 u_ctag (
-    .clk   (clk),
-    .ce    (ram_ce),
-    .we    (fill_write),
-    .addr  (ram_addr),
-    .wdata (tag_wdata),
-    .rdata (tag_rdata)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ce          (ram_ce),
+    .we          (fill_write),
+    .addr        (ram_addr),
+    .wdata       (tag_wdata),
+    .rdata       (tag_rdata)
   );
 
-  tmu_sram_256x128 u_cdata (
-    .clk   (clk),
-    .ce    (ram_ce),
-    .we    (fill_write),
-    .addr  (ram_addr),
-    .wdata (fill_data),
-    .rdata (data_rdata)
+  tmu_sram_pair_256x64 u_cdata (
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ce          (ram_ce),
+    .we          (fill_write),
+    .addr        (ram_addr),
+    .wdata       (fill_data),
+    .rdata       (data_rdata)
   );
 
   // Valid bits

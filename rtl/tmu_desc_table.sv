@@ -5,6 +5,7 @@
 
 module tmu_desc_table (
   input  logic          clk,
+  input  logic          test_enable,
 
   // Register access
   input  logic          write,
@@ -54,18 +55,31 @@ module tmu_desc_table (
   assign write_face = word_q[3:1];
   assign write_high = word_q[0];
 
+  // Each descriptor's registers take a clock only in its write cycles
   for (genvar d = 0; d < DESCRIPTORS; d++) begin : g_write_desc
+    logic desc_load;
+    logic desc_clk;
+
+    assign desc_load = write_q & (index_q == 3'(d));
+
+    tmu_clock_gate u_desc_gate (
+      .clk         (clk),
+      .enable      (desc_load),
+      .test_enable (test_enable),
+      .clk_gated   (desc_clk)
+    );
+
     for (genvar f = 0; f < FACES; f++) begin : g_write_face
-      always_ff @(posedge clk) begin
-        if (write_q && index_q == 3'(d) && write_face == 3'(f) && !write_high)
+      always_ff @(posedge desc_clk) begin
+        if (write_face == 3'(f) && !write_high)
           base_low[d][f] <= wdata_q[31:4];
-        if (write_q && index_q == 3'(d) && write_face == 3'(f) && write_high)
+        if (write_face == 3'(f) && write_high)
           base_high[d][f] <= wdata_q[7:0];
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (write_q && index_q == 3'(d) && word_q == 4'(SIZE_WORD))
+    always_ff @(posedge desc_clk) begin
+      if (word_q == 4'(SIZE_WORD))
         level[d] <= wdata_q[3:0];
     end
   end

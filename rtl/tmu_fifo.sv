@@ -9,6 +9,7 @@ module tmu_fifo #(
 ) (
   input  logic                     clk,
   input  logic                     rst,
+  input  logic                     test_enable,
   input  logic                     push,
   input  logic [WIDTH-1:0]         push_data,
   input  logic                     pop,
@@ -57,9 +58,23 @@ module tmu_fifo #(
   end
 
   // Storage
-  always_ff @(posedge clk) begin
-    if (do_push)
-      entries[write_pointer] <= push_data;
+  // Each entry takes a clock only in the cycle it is written
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic entry_load;
+    logic entry_clk;
+
+    assign entry_load = do_push & (write_pointer == POINTER_BITS'(e));
+
+    tmu_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (entry_load),
+      .test_enable (test_enable),
+      .clk_gated   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entries[e] <= push_data;
+    end
   end
 
 endmodule

@@ -8,6 +8,7 @@ module tmu_lane_queue #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // From the remapper
   input  logic         in_valid,
@@ -55,15 +56,16 @@ module tmu_lane_queue #(
   // The entries are the slice-boundary register: the slice sees the head
   // through the read multiplexer only.
   tmu_fifo #(.WIDTH(WIDTH), .DEPTH(DEPTH)) u_fifo (
-    .clk       (clk),
-    .rst       (~rst_n),
-    .push      (in_valid),
-    .push_data (push_data),
-    .pop       (pop),
-    .pop_data  (head),
-    .empty     (empty),
-    .full      (full),
-    .count     (unused_count)
+    .clk         (clk),
+    .rst         (~rst_n),
+    .test_enable (scan_en),
+    .push        (in_valid),
+    .push_data   (push_data),
+    .pop         (pop),
+    .pop_data    (head),
+    .empty       (empty),
+    .full        (full),
+    .count       (unused_count)
   );
 
   assign fp_valid = ~empty;

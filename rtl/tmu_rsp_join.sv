@@ -9,6 +9,7 @@ module tmu_rsp_join #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // Tags of issued requests
   input  logic         tag_push,
@@ -52,15 +53,16 @@ module tmu_rsp_join #(
     logic [COUNT_BITS-1:0] count;
 
     tmu_fifo #(.WIDTH(32), .DEPTH(RESULT_DEPTH)) u_fifo (
-      .clk       (clk),
-      .rst       (~rst_n),
-      .push      (result_push[i]),
-      .push_data (res_texel[32*i +: 32]),
-      .pop       (join_fire[i]),
-      .pop_data  (result_head[32*i +: 32]),
-      .empty     (result_empty[i]),
-      .full      (result_full[i]),
-      .count     (count)
+      .clk         (clk),
+      .rst         (~rst_n),
+      .test_enable (scan_en),
+      .push        (result_push[i]),
+      .push_data   (res_texel[32*i +: 32]),
+      .pop         (join_fire[i]),
+      .pop_data    (result_head[32*i +: 32]),
+      .empty       (result_empty[i]),
+      .full        (result_full[i]),
+      .count       (count)
     );
 
     assign res_ready[i]   = ~result_full[i];
@@ -80,15 +82,16 @@ module tmu_rsp_join #(
   logic [$clog2(TAG_DEPTH+1)-1:0] unused_tag_count;
 
   tmu_fifo #(.WIDTH(8), .DEPTH(TAG_DEPTH)) u_tag_fifo (
-    .clk       (clk),
-    .rst       (~rst_n),
-    .push      (tag_push),
-    .push_data (tag_in),
-    .pop       (join_fire[TAG]),
-    .pop_data  (tag_head),
-    .empty     (tag_empty),
-    .full      (tag_full),
-    .count     (unused_tag_count)
+    .clk         (clk),
+    .rst         (~rst_n),
+    .test_enable (scan_en),
+    .push        (tag_push),
+    .push_data   (tag_in),
+    .pop         (join_fire[TAG]),
+    .pop_data    (tag_head),
+    .empty       (tag_empty),
+    .full        (tag_full),
+    .count       (unused_tag_count)
   );
 
   assign tag_pop = join_fire[TAG];

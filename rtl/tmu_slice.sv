@@ -226,76 +226,84 @@ module tmu_slice #(
 
   // Tag banks
   tmu_sram_64x28 u_dtag0 (
-    .clk   (tex_clk),
-    .ce    (tag_ce[0]),
-    .we    (fill_write),
-    .addr  (tag_addr[0]),
-    .wdata (fill_tag_selected[27:0]),
-    .rdata (tag_rdata[0])
+    .clk         (tex_clk),
+    .test_enable (scan_en),
+    .ce          (tag_ce[0]),
+    .we          (fill_write),
+    .addr        (tag_addr[0]),
+    .wdata       (fill_tag_selected[27:0]),
+    .rdata       (tag_rdata[0])
   );
 
   tmu_sram_64x28 u_dtag1 (
-    .clk   (tex_clk),
-    .ce    (tag_ce[1]),
-    .we    (fill_write),
-    .addr  (tag_addr[1]),
-    .wdata (fill_tag_selected[27:0]),
-    .rdata (tag_rdata[1])
+    .clk         (tex_clk),
+    .test_enable (scan_en),
+    .ce          (tag_ce[1]),
+    .we          (fill_write),
+    .addr        (tag_addr[1]),
+    .wdata       (fill_tag_selected[27:0]),
+    .rdata       (tag_rdata[1])
   );
 
   tmu_sram_64x28 u_dtag2 (
-    .clk   (tex_clk),
-    .ce    (tag_ce[2]),
-    .we    (fill_write),
-    .addr  (tag_addr[2]),
-    .wdata (fill_tag_selected[27:0]),
-    .rdata (tag_rdata[2])
+    .clk         (tex_clk),
+    .test_enable (scan_en),
+    .ce          (tag_ce[2]),
+    .we          (fill_write),
+    .addr        (tag_addr[2]),
+    .wdata       (fill_tag_selected[27:0]),
+    .rdata       (tag_rdata[2])
   );
 
   tmu_sram_64x28 u_dtag3 (
-    .clk   (tex_clk),
-    .ce    (tag_ce[3]),
-    .we    (fill_write),
-    .addr  (tag_addr[3]),
-    .wdata (fill_tag_selected[27:0]),
-    .rdata (tag_rdata[3])
+    .clk         (tex_clk),
+    .test_enable (scan_en),
+    .ce          (tag_ce[3]),
+    .we          (fill_write),
+    .addr        (tag_addr[3]),
+    .wdata       (fill_tag_selected[27:0]),
+    .rdata       (tag_rdata[3])
   );
 
   // Quad banks
-  tmu_sram_256x128 u_dq0 (
-    .clk   (tex_clk),
-    .ce    (quad_ce[0]),
-    .we    (fill_write),
-    .addr  (quad_addr[0]),
-    .wdata (fill_quad_selected[0]),
-    .rdata (quad_rdata[0])
+  tmu_sram_pair_256x64 u_dq0 (
+    .clk         (tex_clk),
+    .test_enable (scan_en),
+    .ce          (quad_ce[0]),
+    .we          (fill_write),
+    .addr        (quad_addr[0]),
+    .wdata       (fill_quad_selected[0]),
+    .rdata       (quad_rdata[0])
   );
 
-  tmu_sram_256x128 u_dq1 (
-    .clk   (tex_clk),
-    .ce    (quad_ce[1]),
-    .we    (fill_write),
-    .addr  (quad_addr[1]),
-    .wdata (fill_quad_selected[1]),
-    .rdata (quad_rdata[1])
+  tmu_sram_pair_256x64 u_dq1 (
+    .clk         (tex_clk),
+    .test_enable (scan_en),
+    .ce          (quad_ce[1]),
+    .we          (fill_write),
+    .addr        (quad_addr[1]),
+    .wdata       (fill_quad_selected[1]),
+    .rdata       (quad_rdata[1])
   );
 
-  tmu_sram_256x128 u_dq2 (
-    .clk   (tex_clk),
-    .ce    (quad_ce[2]),
-    .we    (fill_write),
-    .addr  (quad_addr[2]),
-    .wdata (fill_quad_selected[2]),
-    .rdata (quad_rdata[2])
+  tmu_sram_pair_256x64 u_dq2 (
+    .clk         (tex_clk),
+    .test_enable (scan_en),
+    .ce          (quad_ce[2]),
+    .we          (fill_write),
+    .addr        (quad_addr[2]),
+    .wdata       (fill_quad_selected[2]),
+    .rdata       (quad_rdata[2])
   );
 
-  tmu_sram_256x128 u_dq3 (
-    .clk   (tex_clk),
-    .ce    (quad_ce[3]),
-    .we    (fill_write),
-    .addr  (quad_addr[3]),
-    .wdata (fill_quad_selected[3]),
-    .rdata (quad_rdata[3])
+  tmu_sram_pair_256x64 u_dq3 (
+    .clk         (tex_clk),
+    .test_enable (scan_en),
+    .ce          (quad_ce[3]),
+    .we          (fill_write),
+    .addr        (quad_addr[3]),
+    .wdata       (fill_quad_selected[3]),
+    .rdata       (quad_rdata[3])
   );
 
   // --------------------------------------------------------------------------

@@ -5,6 +5,7 @@
 
 module tmu_sram_256x32 (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        ce,
   input  logic        we,
   input  logic [7:0]  addr,
@@ -12,8 +13,18 @@ module tmu_sram_256x32 (
   output logic [31:0] rdata
 );
 
+  // Clock only in access cycles
+  logic ram_clk;
+
+  tmu_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (ce),
+    .test_enable (test_enable),
+    .clk_gated   (ram_clk)
+  );
+
   fakeram7_256x32 u_ram (
-    .clk     (clk),
+    .clk     (ram_clk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),

@@ -5,6 +5,7 @@
 
 module tmu_sram_64x28 (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        ce,
   input  logic        we,
   input  logic [5:0]  addr,
@@ -12,8 +13,18 @@ module tmu_sram_64x28 (
   output logic [27:0] rdata
 );
 
+  // Clock only in access cycles
+  logic ram_clk;
+
+  tmu_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (ce),
+    .test_enable (test_enable),
+    .clk_gated   (ram_clk)
+  );
+
   fakeram7_64x28 u_ram (
-    .clk     (clk),
+    .clk     (ram_clk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),

@@ -1,10 +1,11 @@
 // ============================================================================
-// tmu_sram_256x128.sv
-// 256x128 bank built from two 256x64 macros
+// tmu_sram_pair_256x64.sv
+// Bank of two 256x64 macros on one gated clock
 // ============================================================================
 
-module tmu_sram_256x128 (
+module tmu_sram_pair_256x64 (
   input  logic         clk,
+  input  logic         test_enable,
   input  logic         ce,
   input  logic         we,
   input  logic [7:0]   addr,
@@ -12,9 +13,22 @@ module tmu_sram_256x128 (
   output logic [127:0] rdata
 );
 
+  // Clock only in access cycles
+  // The macros charge their clock pins at every edge whether enabled or not,
+  // so the clock is stopped outside accesses. The output then keeps the last
+  // read, which no reader relies on.
+  logic ram_clk;
+
+  tmu_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (ce),
+    .test_enable (test_enable),
+    .clk_gated   (ram_clk)
+  );
+
   // Both halves share address and enables
   fakeram_256x64 u_ram_lo (
-    .clk     (clk),
+    .clk     (ram_clk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),
@@ -23,7 +37,7 @@ module tmu_sram_256x128 (
   );
 
   fakeram_256x64 u_ram_hi (
-    .clk     (clk),
+    .clk     (ram_clk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),

@@ -235,14 +235,15 @@ module tmu_top (
 
   for (genvar i = 0; i < 4; i++) begin : g_desc
     tmu_desc_table u_desc_table (
-      .clk       (tex_clk),
-      .write     (desc_write),
-      .index     (desc_index),
-      .word      (desc_word),
-      .wdata     (desc_wdata),
-      .rdata     (desc_copy_rdata[i]),
-      .desc_size (desc_size[i]),
-      .desc_base (desc_base[i])
+      .clk         (tex_clk),
+      .test_enable (scan_en),
+      .write       (desc_write),
+      .index       (desc_index),
+      .word        (desc_word),
+      .wdata       (desc_wdata),
+      .rdata       (desc_copy_rdata[i]),
+      .desc_size   (desc_size[i]),
+      .desc_base   (desc_base[i])
     );
   end
 
@@ -414,6 +415,7 @@ module tmu_top (
     tmu_lane_queue #(.DEPTH(LANE_DEPTH)) u_lane_queue (
       .clk            (tex_clk),
       .rst_n          (tex_rst_n_north),
+      .scan_en        (scan_en),
       .in_valid       (remap_valid[i]),
       .in_blk_valid   (remap_blk_valid[i]),
       .in_blk_addr    (remap_blk_addr[i]),
@@ -597,6 +599,7 @@ module tmu_top (
   ) u_rsp_join (
     .clk       (tex_clk),
     .rst_n     (tex_rst_n_north),
+    .scan_en   (scan_en),
     .tag_push  (tag_push),
     .tag_in    (issue_tag),
     .tag_pop   (tag_pop),

@@ -41,6 +41,7 @@ module tag_credit_check (
   tmu_rsp_join u_rsp_join (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (1'b0),
     .tag_push  (tag_push),
     .tag_in    (issue_tag),
     .tag_pop   (tag_pop),
