@@ -20,12 +20,10 @@ for path in "$@"; do
   fi
 done
 
-# Files the flow reads
-# Stage folders of the equivalence checker keep the RTL's module names, which
-# name the logical 256x128 bank and not the macro, so they are left out.
+# Files the flow reads, the equivalence checker's folders included
 list=$(mktemp)
 trap 'rm -f "$list"' EXIT
-find "$@" -type d -name stages -prune -o -type f \( \
+find "$@" -type f \( \
   -name '*.v' -o -name '*.sv' -o -name '*.lef' -o -name '*.lib' -o -name '*.lib.gz' \
   -o -name '*.def' -o -name '*.odb' -o -name '*.gds' -o -name '*.gds.gz' -o -name '*.cfg' \
   -o -name '*256x128*' \) -print >"$list"
