@@ -6,9 +6,49 @@
 # ----------------------------------------------------------------------------
 # SRAM clock pins
 # ----------------------------------------------------------------------------
-# Returns {instance pin net} for every SRAM clock pin, each disconnected.
+# SRAM clock gates stand at their macros' clock pins, so that the gate's
+# output wire stays short and the tree reaches the gate as it would the
+# macro. Each macro clock pin gets a buffer of its own at the pin, and the
+# gate is sized up: an ICGx1 driving a pair's two pins (58 fF) gave a
+# 880 ps edge at the slow corner on placement estimates.
+proc place_macro_gates {} {
+  set gates [macro_gates]
+  set master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+  foreach gate $gates {
+    set xs {}
+    set ys {}
+    foreach iterm [gate_loads $gate] {
+      lassign [centre_of [$iterm getBBox]] x y
+      lappend xs $x
+      lappend ys $y
+      set macro [[$iterm getInst] getName]
+      insert_clock_buffer [list $iterm] BUFx12_ASAP7_75t_L clkbuf_macro_[regsub -all {\W} $macro _]
+    }
+    $gate swapMaster $master
+    $gate setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+      [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    $gate setPlacementStatus PLACED
+  }
+  detailed_placement
+  foreach gate $gates {
+    lassign [centre_of [$gate getBBox]] x y
+    puts [format "clocks: %s placed at (%.2f, %.2f)" [$gate getName] [microns $x] [microns $y]]
+  }
+}
+
+# Returns {instance pin net} for every SRAM clock pin, or for the clock pin of
+# the gate that drives it, each disconnected.
 proc detach_macro_clocks {} {
   set detached {}
+  set gated {}
+  foreach gate [macro_gates] {
+    set iterm [$gate findITerm CLK]
+    lappend detached [list [$gate getName] CLK [[$iterm getNet] getName]]
+    $iterm disconnect
+    foreach load [gate_end_loads $gate] {
+      lappend gated [[$load getInst] getName]
+    }
+  }
   foreach inst [macros] {
     if {[lsearch -exact $::sram_masters [[$inst getMaster] getName]] < 0} {
       continue
@@ -21,12 +61,92 @@ proc detach_macro_clocks {} {
       if {$net eq "NULL"} {
         error "[$inst getName]: clock pin [[$iterm getMTerm] getName] is unconnected"
       }
+      if {[lsearch -exact $gated [$inst getName]] >= 0} {
+        continue
+      }
       lappend detached [list [$inst getName] [[$iterm getMTerm] getName] [$net getName]]
       $iterm disconnect
     }
   }
-  puts "clocks: [llength $detached] SRAM clock pins detached for tree building"
+  puts "clocks: [llength $detached] SRAM and SRAM gate clock pins detached for tree building"
   return $detached
+}
+
+# ----------------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------------
+proc clock_gates {} {
+  set gates {}
+  foreach inst [standard_cells] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gates $inst
+    }
+  }
+  return $gates
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc gate_loads {gate} {
+  set loads {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# Loads behind a gate that are not buffers, found through the buffers
+proc gate_end_loads {gate} {
+  set found {}
+  set queue [gate_loads $gate]
+  while {[llength $queue]} {
+    set iterm [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set inst [$iterm getInst]
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+      lappend found $iterm
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      if {![$load isOutputSignal]} {
+        lappend queue $load
+      }
+    }
+  }
+  return $found
+}
+
+proc is_sram {inst} {
+  return [expr {[lsearch -exact $::sram_masters [[$inst getMaster] getName]] >= 0}]
+}
+
+# Gates whose output clocks SRAMs alone
+proc macro_gates {} {
+  set gates {}
+  foreach gate [clock_gates] {
+    set loads [gate_end_loads $gate]
+    if {![llength $loads]} {
+      continue
+    }
+    set others [lsearch -all -inline -not -exact [lmap iterm $loads {is_sram [$iterm getInst]}] 1]
+    if {![llength $others]} {
+      lappend gates $gate
+    }
+  }
+  return $gates
 }
 
 # Leaf nets of the tree under a net: nets that drive register clock pins,
@@ -210,6 +330,177 @@ proc delay_clock_loads {iterms measured clock target master prefix} {
 }
 
 # ----------------------------------------------------------------------------
+# Delay chains
+# ----------------------------------------------------------------------------
+# A chain is the buffers PREFIX_0, PREFIX_1 and so on, PREFIX_0 next to the
+# loads. The chain is cut from its source end while the loads are late, a
+# single load is moved up the tree while still late, buffers are added while
+# they are early, and the buffer at the source end is sized to the closest
+# figure. Each figure is the measured pins' mean latency on placement
+# estimates.
+set chain_masters {
+  BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_L
+  BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+}
+
+proc chain_buffers {prefix} {
+  set chain {}
+  for {set index 0} {[set inst [[block] findInst ${prefix}_$index]] ne "NULL"} {incr index} {
+    lappend chain $inst
+  }
+  return $chain
+}
+
+proc chain_latency {measured clock} {
+  estimate_parasitics -placement
+  return [mean_latency $measured $clock]
+}
+
+proc bypass_buffer {inst} {
+  set input  [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+# Moves a clock load onto the input net of the buffer that drives it, and
+# removes the buffer once it drives nothing
+proc move_clock_load_up {iterm} {
+  set net [$iterm getNet]
+  set driver ""
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver [$other getInst]
+    }
+  }
+  if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+    return 0
+  }
+  $iterm disconnect
+  $iterm connect [[$driver findITerm A] getNet]
+  if {[llength [$net getITerms]] == 1} {
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+  }
+  return 1
+}
+
+proc tune_clock_chain {loads measured clock target prefix {new_cells 1} {may_move 1}} {
+  set chain [chain_buffers $prefix]
+  if {[llength $chain]} {
+    unset_dont_touch [get_cells [lmap inst $chain {$inst getName}]]
+    set first [lindex $chain 0]
+    set loads {}
+    foreach iterm [[[$first findITerm Y] getNet] getITerms] {
+      if {[$iterm getInst] ne $first} {
+        lappend loads $iterm
+      }
+    }
+  }
+  set latency [chain_latency $measured $clock]
+  set before $latency
+
+  set slack [expr {$new_cells ? 4.0 : 10.0}]
+  while {$latency > $target + $slack && [llength [set chain [chain_buffers $prefix]]]} {
+    bypass_buffer [lindex $chain end]
+    set latency [chain_latency $measured $clock]
+  }
+  while {$may_move && $latency > $target + $slack && [llength $loads] == 1
+         && [move_clock_load_up [lindex $loads 0]]} {
+    set latency [chain_latency $measured $clock]
+  }
+  while {$new_cells && $target - $latency > 4.0 && [llength [chain_buffers $prefix]] < 40} {
+    set chain [chain_buffers $prefix]
+    set iterms [expr {[llength $chain] ? [list [[lindex $chain end] findITerm A]] : $loads}]
+    set buffer [insert_clock_buffer $iterms BUFx12_ASAP7_75t_L ${prefix}_[llength $chain]]
+    set latency [chain_latency $measured $clock]
+  }
+
+  set chain [chain_buffers $prefix]
+  if {$new_cells && [llength $chain]} {
+    set last [lindex $chain end]
+    set best [[$last getMaster] getName]
+    set best_error [expr {abs($latency - $target)}]
+    foreach master $::chain_masters {
+      $last swapMaster [[ord::get_db] findMaster $master]
+      set error [expr {abs([chain_latency $measured $clock] - $target)}]
+      if {$error < $best_error} {
+        set best $master
+        set best_error $error
+      }
+    }
+    $last swapMaster [[ord::get_db] findMaster $best]
+
+    set latency [chain_latency $measured $clock]
+  }
+  if {[llength $chain]} {
+    set_dont_touch [get_cells [lmap inst $chain {$inst getName}]]
+  }
+  puts [format "clocks: %s, %d buffers, %.1f to %.1f ps against %.1f ps" \
+    $prefix [llength $chain] $before $latency $target]
+  return [expr {$latency - $target}]
+}
+
+# ----------------------------------------------------------------------------
+# Routed trees
+# ----------------------------------------------------------------------------
+# On the routed level the trees are judged on extracted wires, but an edit
+# can only be judged on placement estimates. Each chain is tuned by the
+# estimate to the extracted error, and the caller routes and extracts again.
+# Chains are only cut and moved up the tree here: the router found no access
+# to buffers that an ECO round had added or resized by a slice.
+proc balance_routed_trees {errors} {
+  foreach entry $errors {
+    lassign $entry prefix loads measured error clock_name trim_only
+    if {$clock_name eq ""} {
+      set clock_name [expr {[string match fab_* $prefix] ? "fab_clk" : "tex_clk"}]
+    }
+    set clock [get_clocks $clock_name]
+    puts [format "clocks: %s late by %.1f ps on extracted wires" $prefix $error]
+    set estimate [chain_latency $measured $clock]
+    # A chain that is early by more than a buffer's step may grow; a late
+    # one is only cut or moved up. A gate's chain is only cut.
+    if {$trim_only eq "trim"} {
+      tune_clock_chain $loads $measured $clock [expr {$estimate - $error}] $prefix 0 0
+    } else {
+      tune_clock_chain $loads $measured $clock [expr {$estimate - $error}] $prefix [expr {$error < -10.0}]
+    }
+  }
+}
+
+# Gated branches stand balanced from the tree stage, with a buffer chain
+# ahead of each gate that was early there. Here a gate's chain is only cut,
+# while its branch is more than 10 ps late on extracted wires. Gates are not
+# moved up the tree at this stage: moving them on the first routed tops left
+# clock pin edges up to 119 ps and the routed top 3.3 and 7.5 ps short in
+# two runs.
+proc gate_errors {} {
+  set tex    [get_clocks tex_clk]
+  set target [mean_latency [tree_sinks $tex] $tex]
+  set errors {}
+  foreach gate [clock_gates] {
+    set prefix [regsub -all {\W} [$gate getName] _]_clock_delay
+    if {![llength [chain_buffers $prefix]]} {
+      continue
+    }
+    set measured [sample_pins [gate_sinks $gate]]
+    set clock    [pin_clock [lindex $measured 0]]
+    set late     [expr {[mean_latency $measured $clock] - $target}]
+    if {$late > 10.0} {
+      lappend errors [list $prefix [list [$gate findITerm CLK]] $measured [expr {$late - 10.0}] \
+        [get_name $clock] trim]
+    }
+  }
+  return $errors
+}
+
+# ----------------------------------------------------------------------------
 # Clock report
 # ----------------------------------------------------------------------------
 # Latency of each rising-edge register clock pin, midway between early and
@@ -284,6 +575,102 @@ proc gated_registers {gate} {
   return $pins
 }
 
+# Clock pins behind a gate, as timer pins: its registers, or its SRAMs'
+# clock pins
+proc gate_sinks {gate} {
+  set pins [gated_registers $gate]
+  foreach iterm [gate_end_loads $gate] {
+    if {[is_sram [$iterm getInst]]} {
+      lappend pins [gate_pin [$iterm getInst] [[$iterm getMTerm] getName]]
+    }
+  }
+  return $pins
+}
+
+# Up to 32 pins spread over a large branch, enough for its mean on
+# placement estimates
+proc sample_pins {pins} {
+  if {[llength $pins] <= 32} {
+    return $pins
+  }
+  set step [expr {([llength $pins] + 31) / 32}]
+  set sample {}
+  for {set index 0} {$index < [llength $pins]} {incr index $step} {
+    lappend sample [lindex $pins $index]
+  }
+  return $sample
+}
+
+proc pin_clock {pin} {
+  foreach clock [all_clocks] {
+    if {[clock_arrival $pin $clock slow] ne ""} {
+      return $clock
+    }
+  }
+  error "no clock reaches [get_full_name $pin]"
+}
+
+# ----------------------------------------------------------------------------
+# Gated branches at the tree stage
+# ----------------------------------------------------------------------------
+# Each gate's branch is brought to the level's tex_clk register mean on
+# placement estimates. Its clock pin moves up the tree while the branch is
+# more than 10 ps late and the pin's edge stays within the SDC's 60 ps, and
+# a buffer chain ahead of the pin takes up what is then early. The chain is
+# what the routed ECO stage trims.
+proc lift_gate_clock {gate measured clock} {
+  set iterm  [$gate findITerm CLK]
+  set net    [$iterm getNet]
+  set driver [net_driver $net]
+  if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+    return ""
+  }
+  $iterm disconnect
+  $iterm connect [[$driver findITerm A] getNet]
+  set latency [chain_latency $measured $clock]
+  if {[get_property [gate_pin $gate CLK] slew_max] > 60.0} {
+    $iterm disconnect
+    $iterm connect $net
+    return ""
+  }
+  if {[llength [$net getITerms]] == 1} {
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+  }
+  return $latency
+}
+
+proc balance_gate_branches {} {
+  set tex    [get_clocks tex_clk]
+  set target [mean_latency [tree_sinks $tex] $tex]
+  foreach gate [clock_gates] {
+    set sinks [gate_sinks $gate]
+    if {![llength $sinks]} {
+      error "clock gate [$gate getName] clocks nothing that is timed"
+    }
+    set measured [sample_pins $sinks]
+    set clock    [pin_clock [lindex $measured 0]]
+    set latency  [chain_latency $measured $clock]
+    set before   $latency
+    set lifts    0
+    while {$latency > $target + 10.0} {
+      set lifted [lift_gate_clock $gate $measured $clock]
+      if {$lifted eq ""} {
+        break
+      }
+      set latency $lifted
+      incr lifts
+    }
+    set prefix [regsub -all {\W} [$gate getName] _]_clock_delay
+    if {$target - $latency > 10.0} {
+      set latency [expr {$target + [tune_clock_chain [list [$gate findITerm CLK]] $measured $clock \
+        $target $prefix]}]
+    }
+    puts [format "clocks: gate %s, %d sinks, %.1f to %.1f ps against %.1f ps, %d lifts, %d chain buffers" \
+      [$gate getName] [llength $sinks] $before $latency $target $lifts [llength [chain_buffers $prefix]]]
+  }
+}
+
 # Each clock gate's branch against the level's tex_clk register mean, by
 # corner: its register count, the branch's mean and its latest register.
 # The tree stage, the routed ECO stage and the final stage each write it,
@@ -291,12 +678,7 @@ proc gated_registers {gate} {
 # judges the skew.
 proc report_gate_branches {name} {
   set lines [list [format "%-20s %s" stage $name]]
-  set gates {}
-  foreach inst [standard_cells] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      lappend gates $inst
-    }
-  }
+  set gates [clock_gates]
   set tex [get_clocks -quiet tex_clk]
   foreach corner [lmap scene [sta::scenes] {$scene name}] {
     set reference [register_latencies $tex $corner]
@@ -308,7 +690,7 @@ proc report_gate_branches {name} {
     foreach gate $gates {
       set key "gate_[regsub -all {\W+} [$gate getName] _]_$corner"
       set latencies {}
-      foreach pin [gated_registers $gate] {
+      foreach pin [gate_sinks $gate] {
         foreach clock [all_clocks] {
           set arrival [clock_arrival $pin $clock $corner]
           if {$arrival ne ""} {
@@ -318,7 +700,7 @@ proc report_gate_branches {name} {
         }
       }
       if {![llength $latencies]} {
-        error "clock gate [$gate getName] clocks no timed register"
+        error "clock gate [$gate getName] clocks nothing that is timed"
       }
       set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
       lappend lines [format "%-56s %d" ${key}_registers [llength $latencies]]

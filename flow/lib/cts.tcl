@@ -12,9 +12,11 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 # Trees
 # ----------------------------------------------------------------------------
-# The SRAMs' clock pins leave their nets while the trees are built, so that
-# the tree builder gives them no tree of their own, and join the nearest leaf
-# of their clock's register tree afterwards.
+# The SRAMs' clock gates, or the SRAMs' clock pins where no gate drives
+# them, leave their nets while the trees are built, so that the tree builder
+# gives them no tree of their own, and join the nearest leaf of their clock's
+# register tree afterwards.
+place_macro_gates
 set detached [detach_macro_clocks]
 
 # A placement region has done its work once global placement is over, and
@@ -34,6 +36,7 @@ attach_macro_clocks $detached
 if {[llength [info procs balance_trees]]} {
   balance_trees
 }
+balance_gate_branches
 
 # Buffers made here by hand join the supply nets like the rest
 global_connect

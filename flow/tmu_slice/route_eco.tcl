@@ -3,6 +3,14 @@
 # ECO rounds on the routed level for what earlier repair left
 # ============================================================================
 
+# Gate chains that came out late on extracted wires are cut first
+set errors [gate_errors]
+puts "eco: [llength $errors] gate chains late on extracted wires"
+if {[llength $errors]} {
+  eco_round [list balance_routed_trees $errors]
+}
+report_clocks 8_eco_balance
+
 # Setup and hold repair on extracted wires, one incremental routing round at
 # a time, while an end misses and a round still gains. Setup aims a few
 # picoseconds past zero, because rerouting the changed nets gives some back.

@@ -65,6 +65,3 @@ export MIN_CLOCK_ROUTING_LAYER = M4
 export ROUTE_LAYER_ADJUSTMENT = M2 0.3 M3 0.25 M4-M7 0.2
 export FILL_CELLS             = $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
 export DETAILED_ROUTE_ITERATIONS = 64
-# Clock gates that the routed ECO stage balances: one for each block bus copy
-export BALANCED_GATES         = \.g_bus\W
-export BALANCED_GATE_COUNT    = 8

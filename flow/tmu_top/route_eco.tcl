@@ -64,48 +64,6 @@ if {[llength [info procs even_clock_trees]]} {
 # ended 52 ps after the top's on the mean. A pass that leaves a chain more
 # than 10 ps off is followed by another.
 #
-# Clock gates that the level names (BALANCED_GATES) are judged the same way,
-# by the mean of the registers that each clocks, and moved up the tree while
-# they are more than 20 ps late, about half the step that a move takes. With
-# a gate for each block bus copy, the copies of banks 2 and 3 ended 45 to
-# 64 ps after the top's register mean on extracted wires, against a port
-# register skew limit of 35.7 ps, and moving every gate more than 10 ps late
-# left two copies 40 ps early. Balancing all 36 gates of the top, the head
-# address slots' too, moved the fab_clk mean and the slices' capture and left
-# the routed top 3.3 and 7.5 ps short in two runs (the second with moves held
-# to the SDC's clock slew), so only the bus gates are balanced.
-proc gate_errors {} {
-  set tex    [get_clocks tex_clk]
-  set target [mean_latency [tree_sinks $tex] $tex]
-  set errors {}
-  foreach inst [standard_cells] {
-    if {![string match ICG* [[$inst getMaster] getName]]
-        || ![regexp $::env(BALANCED_GATES) [$inst getName]]} {
-      continue
-    }
-    set registers [gated_registers $inst]
-    if {![llength $registers]} {
-      error "clock gate [$inst getName] clocks no register"
-    }
-    set clock ""
-    foreach candidate [all_clocks] {
-      if {[clock_arrival [lindex $registers 0] $candidate slow] ne ""} {
-        set clock $candidate
-      }
-    }
-    if {$clock eq ""} {
-      error "no clock reaches the registers of [$inst getName]"
-    }
-    set late [expr {[mean_latency $registers $clock] - $target}]
-    lappend errors [list [regsub -all {\W} [$inst getName] _]_clock_delay \
-      [list [$inst findITerm CLK]] $registers [expr {max(0.0, $late - 10.0)}] [get_name $clock]]
-  }
-  if {[llength $errors] != $::env(BALANCED_GATE_COUNT)} {
-    error "found [llength $errors] clock gates to balance, not $::env(BALANCED_GATE_COUNT)"
-  }
-  return $errors
-}
-
 # An early chain may grow in the next pass: after moving all of the top's
 # gates, fab_clk's registers stood 22 ps before the tex_clk mean.
 for {set pass 1} {$pass <= 2} {incr pass} {
