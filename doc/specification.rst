@@ -161,8 +161,9 @@ itself, because otherwise a carry out of the base reaches the hashed bits.
 
 Every logical bank keeps its capacity and its one-cycle read latency from the
 256x128 plan. A 128-bit bank word is split over two 256x64 macros that share
-address and enable. The map from each logical bank to its macros is listed
-below, with the instance paths inside the level.
+address and enable, behind the wrapper ``tmu_sram_pair_256x64``. The map from
+each logical bank to its macros is listed below, with the instance paths
+inside the level.
 
 =======  ====================  =========  ===============================================  ==============
 Level    Logical bank          Shape      Macros                                           Count
@@ -187,7 +188,16 @@ repository without any 256x128 file, so an instance of that shape cannot link.
 The platform's models of the SRAM shapes OR each write into the old word and
 start unknown, and the 64x28 shape has no model. The project therefore has its
 own simulation model of every shape with a plain overwrite, and no wrapper
-relies on a macro holding its output while ce_in is low. The fakeram Liberty
+relies on a macro holding its output while ce_in is low.
+
+Each memory wrapper clocks its macros through a clock gate enabled by the
+chip enable, so a macro sees a clock edge only in a read or write cycle. The
+kit's macro views charge 1.345 pJ at every clock edge whatever the chip
+enable, which made the macros half of each level's power in release 1.1. A
+macro's output then keeps its last read between accesses, and no reader uses
+it there. The gate's test enable is scan_en, as for every other gate.
+
+The fakeram Liberty
 files have a typical corner only, so their timing carries a 10% derate and
 every figure that rests on them is an estimate.
 
@@ -389,7 +399,15 @@ began four of the top's chains stood 30 to 80 ps after the register mean on
 extracted wires (run record top_chain_ends).
 
 Clock gates are ASAP7 ICG cells behind the wrapper ``tmu_clock_gate``, with the
-test enable driven by scan_en.
+test enable driven by scan_en. Besides the pipeline stages' gates, the
+registers that load rarely take a clock only when they load: each descriptor
+of each descriptor copy in its write cycles, each entry of the lane, result
+and tag FIFOs in its push cycle, and each memory wrapper's macros in their
+access cycles (section 4). The flow balances every gate's branch against the
+level's tex_clk register mean when the trees are built, on placement
+estimates, with a buffer chain ahead of a gate that is early and the gate's
+clock pin moved up the tree where it is late. The routed ECO stage only
+shortens those chains.
 
 10 Floorplan
 ============
@@ -530,6 +548,28 @@ takes its enable from rready's register. Neither changes a port's behaviour
 outside the first cycle of a fab_clk reset. The top's sign-off setup check
 gave a third: each compressed bank's bus register has a copy for each pair
 of slices (section 2.3), which changes no port's behaviour or latency.
+
+Release 1.2 changes the RTL for power, each change with its reason from the
+power check's instance table of release 1.1 (run record power_breakdown).
+None changes a port's behaviour or any latency.
+
+==============================  ===============================================
+Change                          Reason in release 1.1
+==============================  ===============================================
+Macro clocks gated by the       The macros' clock pins drew 47.3 mW of the
+chip enable in each memory      slice's 86.5 mW and 46.8 mW of the top's own
+wrapper                         118.8 mW, while their chip enables were high
+                                in 2% to 25% of cycles
+Descriptor registers gated by   7,232 ungated descriptor flip-flops drew
+descriptor in their write       12.3 mW at the top and change only on APB
+cycles                          writes
+FIFO entries gated by entry     The lane FIFOs' 3,492 ungated flip-flops drew
+in their push cycles            6.0 mW at the top, each entry loading in at
+                                most a quarter of the cycles
+Wrapper ``tmu_sram_256x128``    The name put the withdrawn shape into the
+renamed                         netlists that synthesis and the equivalence
+``tmu_sram_pair_256x64``        checker read
+==============================  ===============================================
 
 The die is a rectangle of about 2:1, read as 1.8:1 to 2.2:1, which the
 floorplan check holds. The outline first fixed at the freeze was 1.64:1,

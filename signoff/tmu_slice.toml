@@ -99,3 +99,12 @@ scheme = "reset"
 from   = ["tex_rst_n"]
 modes  = ["func"]
 reason = "asserted asynchronously and released by the slice's own reset synchronizer"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# A quarter below release 1.1's 86.5 mW at the hit workload and TT
+[[goal]]
+figure = "power_mw"
+max    = 64.5

@@ -161,3 +161,12 @@ reason = "a read that crosses is always of STATUS or of a descriptor word, so th
 module = "tmu_desc_table"
 text   = ["else if (read_face < 3'(FACES))"]
 reason = "the held address loads only from crossing accesses, which reach descriptor words 0 to 12 alone, so no read selects face 6 or 7"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# A quarter below release 1.1's 464.7 mW at the hit workload and TT
+[[goal]]
+figure = "power_mw"
+max    = 348
