@@ -25,11 +25,12 @@ depth 4
 smtbmc yices
 
 [script]
-read_slang -DSYNTHESIS tmu_pkg.sv tmu_fifo.sv tmu_skid.sv tmu_req_stage.sv tmu_rsp_join.sv tag_credit_check.sv --top tag_credit_check
+read_slang -DSYNTHESIS tmu_pkg.sv tmu_clock_gate.sv tmu_fifo.sv tmu_skid.sv tmu_req_stage.sv tmu_rsp_join.sv tag_credit_check.sv --top tag_credit_check
 prep -flatten -top tag_credit_check
 
 [files]
 $RTL_DIR/tmu_pkg.sv
+$RTL_DIR/tmu_clock_gate.sv
 $RTL_DIR/tmu_fifo.sv
 $RTL_DIR/tmu_skid.sv
 $RTL_DIR/tmu_req_stage.sv
