@@ -28,8 +28,16 @@ if {[info exists ::env(PORT_BUFFER_CELL)] && $::env(PORT_BUFFER_CELL) ne ""} {
       continue
     }
     set buffer [[lindex [$net getITerms] 0] getInst]
-    if {[[$buffer getMaster] getName] ne $::env(PORT_BUFFER_CELL)} {
-      continue
+    set master_name [[$buffer getMaster] getName]
+    if {$master_name ne $::env(PORT_BUFFER_CELL)} {
+      # A buffer that timing-driven placement put on the port is left alone
+      # by buffer_ports, and a later repair removed one such buffer at the
+      # slice (blk_valid[2]), which left a clock gate's enable on the port.
+      # It becomes the port buffer.
+      if {![regexp {^BUF} $master_name] || [$bterm getIoType] ni {INPUT OUTPUT}} {
+        continue
+      }
+      $buffer swapMaster [[ord::get_db] findMaster $::env(PORT_BUFFER_CELL)]
     }
     set pin [[lindex [$bterm getBPins] 0] getBBox]
     set master [$buffer getMaster]
