@@ -57,7 +57,10 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_passes 10
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10
+# Shift paths between gated and free branches take most of the hold buffers:
+# with a gate for each descriptor and each FIFO entry, the top needed 7,329
+# (4,956 endpoints) and a later placement ran out at 10% of its cells.
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20
 detailed_placement
 check_placement -verbose
 
