@@ -55,10 +55,13 @@ module tmu_desc_table (
   assign write_face = word_q[3:1];
   assign write_high = word_q[0];
 
-  // Each descriptor's registers take a clock only in its write cycles
+  // Each descriptor's registers take a clock only in its write cycles. They
+  // are separate registers, so that no memory with a write port on each
+  // gated clock is inferred.
   for (genvar d = 0; d < DESCRIPTORS; d++) begin : g_write_desc
-    logic desc_load;
-    logic desc_clk;
+    logic       desc_load;
+    logic       desc_clk;
+    logic [3:0] level_q;
 
     assign desc_load = write_q & (index_q == 3'(d));
 
@@ -70,18 +73,26 @@ module tmu_desc_table (
     );
 
     for (genvar f = 0; f < FACES; f++) begin : g_write_face
+      logic [27:0] base_low_q;
+      logic [7:0]  base_high_q;
+
       always_ff @(posedge desc_clk) begin
         if (write_face == 3'(f) && !write_high)
-          base_low[d][f] <= wdata_q[31:4];
+          base_low_q <= wdata_q[31:4];
         if (write_face == 3'(f) && write_high)
-          base_high[d][f] <= wdata_q[7:0];
+          base_high_q <= wdata_q[7:0];
       end
+
+      assign base_low[d][f]  = base_low_q;
+      assign base_high[d][f] = base_high_q;
     end
 
     always_ff @(posedge desc_clk) begin
       if (word_q == 4'(SIZE_WORD))
-        level[d] <= wdata_q[3:0];
+        level_q <= wdata_q[3:0];
     end
+
+    assign level[d] = level_q;
   end
 
   // --------------------------------------------------------------------------

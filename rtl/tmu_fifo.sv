@@ -58,10 +58,13 @@ module tmu_fifo #(
   end
 
   // Storage
-  // Each entry takes a clock only in the cycle it is written
+  // Each entry takes a clock only in the cycle it is written. The entries
+  // are separate registers, so that no memory with a write port on each
+  // gated clock is inferred.
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
-    logic entry_load;
-    logic entry_clk;
+    logic             entry_load;
+    logic             entry_clk;
+    logic [WIDTH-1:0] entry_data;
 
     assign entry_load = do_push & (write_pointer == POINTER_BITS'(e));
 
@@ -73,8 +76,10 @@ module tmu_fifo #(
     );
 
     always_ff @(posedge entry_clk) begin
-      entries[e] <= push_data;
+      entry_data <= push_data;
     end
+
+    assign entries[e] = entry_data;
   end
 
 endmodule
