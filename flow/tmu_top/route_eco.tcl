@@ -64,10 +64,58 @@ if {[llength [info procs even_clock_trees]]} {
 # ended 52 ps after the top's on the mean. A pass that leaves a chain more
 # than 10 ps off is followed by another.
 #
+# Port registers, which the port register skew limit holds within 35.7 ps of
+# the register mean at SS, are judged the same way where one stands more
+# than 25 ps off on extracted wires: a late one moves up the tree, and an
+# early one gets a buffer chain ahead of its clock pin. A scan chain's ends
+# count among them, and in a development run of release 1.2 one chain's
+# first flip-flop (u_fill.request[3]) stood 41.6 ps early at sign-off.
+proc port_registers {} {
+  set sources {}
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {[string match *clk $name] || [string match *rst_n $name] || $name in {scan_en test_mode}} {
+      continue
+    }
+    lappend sources $port
+  }
+  set registers [dict create]
+  foreach pin [concat [get_fanout -from $sources -endpoints_only] [get_fanin -to [all_outputs] -startpoints_only]] {
+    if {[catch {$pin instance} inst] || $inst eq "" || [get_property $inst is_macro]} {
+      continue
+    }
+    if {[string match ICG* [get_property $inst ref_name]]} {
+      continue
+    }
+    set clock_pin [get_pins -quiet [get_full_name $inst]/CLK]
+    if {[llength $clock_pin]} {
+      dict set registers [get_full_name $inst] $clock_pin
+    }
+  }
+  return $registers
+}
+
+proc port_register_errors {} {
+  set tex    [get_clocks tex_clk]
+  set target [mean_latency [tree_sinks $tex] $tex]
+  set errors {}
+  dict for {name pin} [port_registers] {
+    set arrival [clock_arrival $pin $tex slow]
+    if {$arrival eq "" || abs($arrival - $target) <= 25.0} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    lappend errors [list port_[regsub -all {\W+} $name _]_clock_delay [list [$inst findITerm CLK]] $pin \
+      [expr {$arrival - $target}] tex_clk]
+  }
+  puts "eco: [llength $errors] port registers more than 25 ps off the register mean"
+  return $errors
+}
+
 # An early chain may grow in the next pass: after moving all of the top's
 # gates, fab_clk's registers stood 22 ps before the tex_clk mean.
 for {set pass 1} {$pass <= 2} {incr pass} {
-  set errors [concat [tree_errors] [gate_errors]]
+  set errors [concat [tree_errors] [gate_errors] [port_register_errors]]
   set worst [tcl::mathfunc::max {*}[lmap entry $errors {expr {abs([lindex $entry 3])}}]]
   puts [format "eco: balance pass %d, worst chain %.1f ps off" $pass $worst]
   if {$worst <= 10.0} {
