@@ -179,3 +179,26 @@ while {$round <= 6 && ([worst_slack -max] < 5.0 || [worst_slack -min] < 0 || [da
   }
   set best $score
 }
+
+# Port registers once more, since the repair rounds reroute the trees' wires
+# too: in the first run with the passes above, two chain ends stood 33 ps
+# early after the rounds. A pass that takes setup or hold below zero is
+# taken back where the layout tool can.
+set errors [port_register_errors]
+if {[llength $errors]} {
+  if {$trials} {
+    round_begin
+  }
+  set route_before $::last_route
+  eco_round [list balance_routed_trees $errors]
+  puts [format "eco: port registers balanced again, setup %.1f ps, hold %.1f ps" \
+    [worst_slack -max] [worst_slack -min]]
+  if {$trials} {
+    set keep [expr {[worst_slack -max] >= 0 && [worst_slack -min] >= 0}]
+    round_end $keep
+    if {!$keep} {
+      set ::last_route $route_before
+      puts "eco: port register pass taken back"
+    }
+  }
+}
