@@ -244,4 +244,35 @@ The commands and their output lines follow. Each run ended with status 1::
 Release 1.2
 -----------
 
-The after-figures come from release 1.2's sign-off run.
+The script read release 1.2's sign-off power folders (clean-checkout
+``make signoff SIGNOFF_FLAGS=--record`` of commit 4e24741, run record
+``release_1_2``) and ended with status 0 at both levels. The classes
+against release 1.1, in mW:
+
+================  =========  =========  =========  =========
+Class             Slice 1.1  Slice 1.2  Top 1.1    Top 1.2
+================  =========  =========  =========  =========
+macro clock pins  45.21      10.32      45.21      0.89
+macro data pins   0.57       0.39       0.05       0.02
+registers         3.54       3.52       25.78      7.98
+clock tree        1.98       1.85       10.98      6.46
+clock gates       0.08       0.08       0.07       0.19
+logic             3.43       3.25       4.93       4.18
+leakage           1.67       1.67       1.75       1.80
+total             56.48      21.07      88.78      21.53
+================  =========  =========  =========  =========
+
+The slice's twelve macros now draw 0.60 to 0.99 mW each at their clock
+pins, at 0.45 to 0.74 G transitions per second, where every one drew
+3.77 mW at 2.80 G. The top's units that moved most are listed below, in mW
+of each unit's total.
+
+======================  =========  =========
+Unit                    Top 1.1    Top 1.2
+======================  =========  =========
+u_ccache.u_cbank\*      49.33      5.01
+g_desc.u_desc_table     12.26      0.38
+g_lane.u_lane_queue     5.96       0.98
+u_rsp_join              1.75       0.97
+(top level)             16.09      10.87
+======================  =========  =========

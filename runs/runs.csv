@@ -78,3 +78,9 @@ top_late_registers_moved,tmu_top,final,7.2,0.0,4.1,0.0971,0,14046.0,76.59,top_ga
 top_chain_ends_first_in_order,tmu_top,final,-16.0,-107.5,-12.2,not kept,not kept,not kept,not kept,top_chain_ends.rst
 top_chain_ends_nearest_port,tmu_top,final,16.4,0.0,6.2,0.0973,0,13830.1,76.43,top_chain_ends.rst
 top_chain_ends_twelve_gates,tmu_top,8_eco (stopped),not reached,not reached,not reached,0.0973,not reached,not reached,not reached,top_chain_ends.rst
+gated_first_slice,tmu_slice,final,24.8,0.0,6.4,0.0990,0,9066.6,74.63,power_recovery.rst
+gated_first_top,tmu_top,final,1.9,0.0,5.6,0.0963,0,13654.0,77.17,power_recovery.rst
+gated_hold_margin_5_top,tmu_top,final,-0.4,-0.4,7.4,not kept,0,not kept,not kept,power_recovery.rst
+gated_port_buffer_top,tmu_top,6_cts (failed RSZ-0060),not reached,not reached,not reached,not kept,not reached,not reached,not reached,power_recovery.rst
+gated_release_slice,tmu_slice,final,18.6,0.0,6.5,0.0990,0,9113.9,74.87,power_recovery.rst
+gated_release_top,tmu_top,final,2.1,0.0,4.9,0.0960,0,13781.2,77.26,power_recovery.rst
