@@ -3,7 +3,7 @@
 .. Open items of the sign-off runs (generated)
 .. ============================================================================
 
-The open items below are the rows of ``signoff/pending`` at commit 9d91abeb3445, as
+The open items below are the rows of ``signoff/pending`` at commit 4e24741dafae, as
 written by ``scripts/boundary_tables.py``, each with its figure and cause.
 
 ``signoff/pending`` lists no open item.
