@@ -610,6 +610,23 @@ at the old 25%, the strip took one row more and the die 138,575 um2, over
 the goal; at 27% it keeps the outline of the freeze. A second halo under the memory row, which
 stands flush with the core's edge, would have made the top 138,904 um2.
 
+Release 1.2's RTL has smaller logic, since a gated descriptor word needs no
+hold multiplexer. The same derivation gives the sizes below (floorplans of
+commit 4e24741), and both dies stay within their goals.
+
+=====================  ====================  ==================================================
+Item                   Size                  Derivation
+=====================  ====================  ==================================================
+Slice core             116.046 x 173.61 um   (7,327.0 um2 of cells + 5,969.0 um2 of macros)
+                                             / 0.66 = 20,145.5 um2 over the same column
+Slice die              118.206 x 175.77 um   20,777 um2
+North band             29.70 um              7,406.1 um2 of north-band cells at 50%
+South band             62.10 um              2,432.0 um2 of south-band cells, strip 18.09 um
+Top core               502.632 x 267.57 um   4 slices of 118.206 um and 3 channels of
+                                             9.936 um, bands and slice die height
+Top die                504.792 x 269.73 um   136,158 um2, 1.87:1
+=====================  ====================  ==================================================
+
 11 Size
 =======
 
