@@ -13,7 +13,12 @@ The second took three further cases. A third review took the 2:1 floorplan
 (specification section 10) with only the requirements beside it, and worked
 tracks and pins across the bands, the south strip's congestion, the block bus
 to the far slice, IR drop with the slices' straps, the outline arithmetic,
-the tag block and the slice's pin order (rows R19 to R22). Every finding below held for the plan as
+the tag block and the slice's pin order (rows R19 to R22). A fourth review
+took release 1.2's clock gates (specification sections 4, 6, 9 and 10.3)
+with the RTL, the simulation models and the flow scripts, and worked the
+macros' readers, the gates' enables, the descriptor and FIFO writes and scan
+through them by reading (rows R23 to R26); it found no fault in the RTL or
+the flow. Every finding below held for the plan as
 reviewed. Each row gives the failing case, its severity, the fix now in the
 specification (or the reason for none), and the test or run that covers it.
 
@@ -220,6 +225,36 @@ testbench (``+test=NAME``), the Murphi models, or project scripts.
        south of y = 85.3 um). Placement is unaffected, since the lanes
        have no region.
      - Slice floorplan log
+
+   * - R23
+     - After a fill writes a decoded tag bank, its gated clock stops and the
+       macro's output stays unknown in the model, not at the last read, as
+       the specification and the pair wrapper's comment said.
+     - low
+     - Specification section 4 corrected. The wrapper's comment in the
+       release commit still says "last read"; no reader uses the output
+       outside the cycle after a read.
+     - Bench, all runs (no unknown reaches a result)
+   * - R24
+     - Section 10.3 credited the smaller release 1.2 logic to gated
+       descriptor words, but the gates are per descriptor and every word
+       keeps its hold path; only the FIFO entries lost theirs.
+     - low
+     - Text corrected.
+     - Floorplan logs of commit 4e24741
+   * - R25
+     - Section 10.3 gave the macros' whole power (47.3 and 46.8 mW) as their
+       clock pins' power (45.21 mW at each level).
+     - low
+     - Figures corrected from the power breakdown record.
+     - ``scripts/power_breakdown.py``, run record power_breakdown
+   * - R26
+     - Section 6 still described the macros' leaf copies balanced to 20 ps
+       and bus gates moved up the tree on the routed level, which the flow
+       no longer does.
+     - low
+     - Section 6 rewritten to match section 9.
+     - Flow logs of the release run (6_cts, 8_eco)
 
 2 Model checking
 ================

@@ -194,8 +194,9 @@ Each memory wrapper clocks its macros through a clock gate enabled by the
 chip enable, so a macro sees a clock edge only in a read or write cycle. The
 kit's macro views charge 1.345 pJ at every clock edge whatever the chip
 enable, which made the macros half of each level's power in release 1.1. A
-macro's output then keeps its last read between accesses, and no reader uses
-it there. The gate's test enable is scan_en, as for every other gate.
+macro's output then keeps what its last access left between accesses (the
+data after a read, unknown after a write in the simulation models), and no
+reader uses it there. The gate's test enable is scan_en, as for every other gate.
 
 The fakeram Liberty
 files have a typical corner only, so their timing carries a 10% derate and
@@ -273,12 +274,15 @@ APB crosses into tex_clk through a four-phase request and acknowledge
 handshake with two-stage synchronizers (``tmu_sync``). The tex side acts only
 on a complete request, so it never takes half a write.
 
-At the top, the SRAMs' clock pins leave their nets while the trees are built
-and then hang on copies of the nearest leaf buffers, each moved up the tree or
-delayed by buffers to within about 20 ps of the mean latency of the top's
-tex_clk registers. The routed ECO stage evens the trees out on extracted wires
-and balances them to each other as below, because the port register skew
-limit is 5% of the period (35.7 ps).
+Every SRAM sits behind its wrapper's clock gate (section 4). At both
+levels the gates' clock pins leave their nets while the trees are built and
+then hang on copies of the nearest leaf buffers. Every clock gate's branch,
+the SRAMs' included, is then brought toward the mean latency of the level's
+tex_clk registers on placement estimates (section 9), which left the top of
+release 1.2 between -7.5 and +19.1 ps at SS. The
+routed ECO stage evens the trees out on extracted wires and balances them
+to each other as below, because the port register skew limit is 5% of the
+period (35.7 ps).
 
 Each slice's clock pin is balanced so that the slice's mean register meets
 the mean of the top's tex_clk registers, and fab_clk's root so that its
@@ -288,17 +292,11 @@ report. The tree stage balances the pins on placement estimates, which put
 the top's registers about 33 ps later than the routed trees and the slices'
 pins about 10 ps earlier. The routed ECO stage therefore measures each
 slice's error on extracted wires and cuts its delay chain, or moves its pin
-up the tree, until the error is within 10 ps, and routes again. It judges
-each block bus copy's clock gate by the mean of its 128 registers in the
-same way and moves the gate up the tree while they are more than 20 ps
-late. The balance was made when the copies' registers still began and ended
-scan chains, and so were port registers held to the port register skew limit
-of 35.7 ps. The flow keeps it. The SDC is then read again, so that the port
-budgets count from the register nearest the balanced trees' mean. The head
-address slots' gates are not balanced. Their registers face no port, because
-no scan chain starts or ends behind a clock gate (section 9), and on the
-routed top of commit fbc5ae8 the latest of them stood 21.3 ps after the mean
-on the flow's extraction (run records top_gate_balance and top_chain_ends).
+up the tree, until the error is within 10 ps, and routes again. It
+shortens the gates' delay chains where a branch is more than 10 ps late and
+moves no gate, and it judges the port registers on extracted wires (section
+9). The SDC is then read again, so that the port budgets count from the
+register nearest the balanced trees' mean.
 
 The two modes are listed below.
 
@@ -407,7 +405,10 @@ access cycles (section 4). The flow balances every gate's branch against the
 level's tex_clk register mean when the trees are built, on placement
 estimates, with a buffer chain ahead of a gate that is early and the gate's
 clock pin moved up the tree where it is late. The routed ECO stage only
-shortens those chains.
+shortens those chains. At the top it also judges the port registers on
+extracted wires, before and after its repair rounds, and moves one that
+stands more than 25 ps off the register mean: up the tree where it is
+late, behind a buffer chain where it is early.
 
 10 Floorplan
 ============
@@ -556,10 +557,11 @@ None changes a port's behaviour or any latency.
 ==============================  ===============================================
 Change                          Reason in release 1.1
 ==============================  ===============================================
-Macro clocks gated by the       The macros' clock pins drew 47.3 mW of the
-chip enable in each memory      slice's 86.5 mW and 46.8 mW of the top's own
-wrapper                         118.8 mW, while their chip enables were high
-                                in 2% to 25% of cycles
+Macro clocks gated by the       The macros' clock pins drew 45.21 mW of the
+chip enable in each memory      slice's 56.48 mW of instance power and
+wrapper                         45.21 mW of the top's own 88.78 mW, while
+                                their chip enables were high in 2% to 25%
+                                of cycles
 Descriptor registers gated by   7,232 ungated descriptor flip-flops drew
 descriptor in their write       12.3 mW at the top and change only on APB
 cycles                          writes
@@ -610,8 +612,8 @@ at the old 25%, the strip took one row more and the die 138,575 um2, over
 the goal; at 27% it keeps the outline of the freeze. A second halo under the memory row, which
 stands flush with the core's edge, would have made the top 138,904 um2.
 
-Release 1.2's RTL has smaller logic, since a gated descriptor word needs no
-hold multiplexer. The same derivation gives the sizes below (floorplans of
+Release 1.2's RTL has smaller logic, since a gated FIFO entry loads without
+a hold multiplexer. The same derivation gives the sizes below (floorplans of
 commit 4e24741), and both dies stay within their goals.
 
 =====================  ====================  ==================================================
