@@ -157,10 +157,13 @@ specification, section 5.2).
 
 The block has one supply net, VDD, with VSS as its return, so both rails
 carry the same current. At the hit workload of the testbench the whole block
-drew 464.69 mW at the typical corner, counting each slice at the 86.48 mW of
-the slice's own run (sign-off runs of tmu_top and tmu_slice in the release
-1.1 run, layouts of commit fbc5ae8). These figures rest on the typical-only SRAM
-views and are estimates.
+draws 255.83 mW at the typical corner, counting each slice at the
+51.07 mW of the slice's own run (sign-off runs of tmu_top and tmu_slice in
+the release 1.2 run, layouts of commit 4e24741). These figures rest on the
+typical-only SRAM views and are estimates. Each level's figure holds the
+specification's fixed 30.0 mW for its twelve macros, while the kit's macro
+views add a charge at each clock edge, which the gated macro clocks keep to
+the access cycles (release notes, section 1.2).
 
 The 3% static drop limit of each rail is shared between the levels, 1.0% for
 the slice and 2.0% for the top (specification, section 10.1). The budget
@@ -170,9 +173,9 @@ ahead of those pins is outside it. The measured drops are listed below.
 =======  =====  ==========================  ==============================================
 Level    Share  Worst rail                  Run
 =======  =====  ==========================  ==============================================
-slice    1.0%   0.86% (VDD; VSS 0.66%)      Sign-off run of tmu_slice, release 1.1 run
-top      2.0%   1.65% (VDD; VSS 1.54%)      Sign-off run of tmu_top, release 1.1 run
-both     3.0%   2.51% (VDD; VSS 2.20%)      Targets across levels, release 1.1 run
+slice    1.0%   0.47% (VSS; VDD 0.38%)      Sign-off run of tmu_slice, release 1.2 run
+top      2.0%   0.96% (VDD; VSS 0.93%)      Sign-off run of tmu_top, release 1.2 run
+both     3.0%   1.40% (VSS; VDD 1.35%)      Targets across levels, release 1.2 run
 =======  =====  ==========================  ==============================================
 
 The top's drop is computed with each rail fed from bumps at a 50 um pitch in
@@ -206,6 +209,12 @@ that passes through a macro is an estimate. The kit gives the macros a LEF
 and no layout, so the GDS holds their LEF abstracts in their place, and the
 chip must stream the macros' own layouts over them.
 
+Each memory wrapper clocks its macros through a clock gate enabled by the
+chip enable, so a macro sees a clock edge only in a read or write cycle and
+its output keeps the last read between accesses. The gate stands at the
+macros' clock pins, with a buffer at each pin. With scan_en high every
+macro is clocked in every cycle.
+
 8 Hand-off views
 ================
 
@@ -237,8 +246,10 @@ of them against the netlist.
 9 Open items
 ============
 
-Both levels are signed off in the release 1.1 run, on the layouts of commit
-fbc5ae8 (run record ``runs/release_1_1.rst``), and ``signoff/pending`` lists
-no open item.
+Both levels are signed off in the release 1.2 run, on the layouts of commit
+4e24741 (run record ``runs/release_1_2.rst``), and ``signoff/pending``
+lists no open item. The top's margins are thin: setup +3.8 ps at SS, hold
++5.0 ps at FF, and port register skew 34.8 ps against 35.7 ps at two scan
+chain ends of the fill unit.
 
 .. include:: generated/open_items.rst

@@ -7,7 +7,147 @@
 Baluster-TMU release notes
 =============================
 
-1 Release 1.1
+1 Release 1.2
+=============
+
+Baluster-TMU is the cube-map seam fetcher of a mobile GPU's texture unit. It
+takes four bilinear cube-map samples per clock, moves footprint texels across
+cube edges, decodes ETC2 RGBA8 blocks with EAC alpha, filters, and returns
+four RGBA8 texels per clock in request order. It is one hardened block,
+``tmu_top``, holding four hardened slices (``tmu_slice``) and 60 single-port
+SRAM macros, on ASAP7 at 1.40 GHz (tex_clk, 714 ps).
+
+Release 1.2 is the layouts of commit 4e24741, from a clean-checkout ``make
+signoff`` run (signoff 1.6d, run record release_1_2). Its verdicts:
+
+* tmu_slice: SIGNOFF PASS (28 checks). Signed off. Power 51.07 mW against
+  the goal of 64.5 mW.
+* tmu_top: SIGNOFF PASS (29 checks). Signed off. Power 255.83 mW against
+  the goal of 348 mW, each slice counted at its own figure.
+* The project's own checks (scan shift, four-state reset, flat timing at SS
+  and FF in both modes, targets across levels, floorplan, cell counts,
+  256x128 over every folder of the build, bump feed points) all pass.
+* ``signoff run --release`` in the same working copy: tmu_slice SIGNOFF
+  PASS (29 checks, the record compared), tmu_top SIGNOFF PASS
+  (30 checks, the record compared).
+* ``make handoff`` wrote the 20 views of section 3.1 from the same
+  databases and read each back without an error.
+
+Commit 4e24741 is the release commit of 1.2. The commits after it change
+documents and records only. The testbench and its cases are those of release 1.1 and
+match the lock.
+
+1.1 Changes from release 1.1
+----------------------------
+
+Release 1.2 recovers power at the hit workload. Function, latency (23 cycles
+for interior, edge and corner hits) and throughput (4.000 samples per clock)
+are unchanged, and the testbench is the locked one of release 1.1. The RTL
+changes, each with its reason, are listed in section 10.3 of the
+specification:
+
+* each memory wrapper clocks its macros through a clock gate enabled by the
+  chip enable, so a macro sees a clock edge only in an access cycle;
+* each descriptor of each descriptor copy takes a clock only in its write
+  cycles, and each entry of the lane, result and tag FIFOs only in its push
+  cycle;
+* the bank wrapper ``tmu_sram_256x128`` is now ``tmu_sram_pair_256x64``, so
+  no netlist that synthesis or the equivalence checker reads names the
+  withdrawn shape, and the 256x128 check now reads every folder of the build.
+
+The flow places each memory's clock gate at its macros' clock pins, balances
+every clock gate's branch against the level's register mean when the trees
+are built, only shortens those gates' buffer chains in the routed ECO stage,
+and at the top balances the port registers on extracted wires before and
+after the ECO rounds (run record power_recovery).
+
+1.2 Power
+---------
+
+The sign-off power check runs at TT on the hit workload. The power by class
+against release 1.1 is listed below, in mW of each level's own instances
+(``scripts/power_breakdown.py``); the check's ``power_mw`` adds the
+specification's fixed 30.0 mW for each level's twelve macros, and at the top
+each slice at its own figure.
+
+================  ==========  ==========  ==========  ==========
+Class             Slice 1.1   Slice 1.2   Top 1.1     Top 1.2
+================  ==========  ==========  ==========  ==========
+macro clock pins  45.21       10.32       45.21       0.89
+macro data pins   0.57        0.39        0.05        0.02
+registers         3.54        3.52        25.78       7.98
+clock tree        1.98        1.85        10.98       6.46
+clock gates       0.08        0.08        0.07        0.19
+logic             3.43        3.25        4.93        4.18
+leakage           1.67        1.67        1.75        1.80
+own instances     56.48       21.07       88.78       21.53
+``power_mw``      86.48       51.07       464.69      255.83
+goal              --          64.5        --          348
+================  ==========  ==========  ==========  ==========
+
+The top's ``power_mw`` fell by 208.86 mW (45%) and the slice's by 35.41 mW
+(41%). Under the kit's macro model, 183.88 mW of the top's recovery (88%) is
+macro clock power: 34.89 mW in each slice and 44.32 mW in the top's own
+macros. The descriptor copies gave 11.88 mW and the lane FIFOs 4.98 mW. A
+real macro's idle clock power depends on its own views, and with those the
+recovery can be smaller. The clock tree's own share was not reduced
+further (run record power_recovery).
+
+1.3 Known limitations
+---------------------
+
+The limitations below hold for this release.
+
+* The kit gives the SRAM macros a typical Liberty view only. Every timing
+  figure through a macro uses it with a 10% derate at each corner and is an
+  estimate, and so is the macros' share of the power and IR drop figures.
+* The kit's macro views charge their clock pin at every edge, whatever the
+  chip enable. Most of this release's recovery is macro clock power under
+  that model, and a real macro's idle clock power depends on its own views.
+* The kit gives the SRAM macros no layout. The GDS holds their LEF
+  abstracts, and the chip must stream the macros' own layouts over them.
+* The IR drop figure assumes bumps 50 um apart for each rail, each feeding
+  the nearest M9 strap of its rail at five points. The chip's bump map must
+  give at least this feed.
+* The kit has no LVS deck. The sign-off LVS check traces the GDS's metal and
+  vias to the cells' pins and extracts no device.
+* The equivalence check proves each routed netlist against the RTL as
+  synthesis reads it, with the kit's clock gate and reset bypass cells in
+  place of the behavioural ones.
+* The scan chains are flushed in simulation on the routed netlists. No
+  test patterns are delivered.
+* The flow balances every clock gate's branch when the trees are built, but
+  not after routing. On this layout the top's gated branches stand between
+  -7.5 and +19.1 ps of the register mean at the tree stage and between
+  -12.3 and +34.1 ps on the flow's extraction, the compressed banks' and the
+  fill unit's branches in the south band coming out 16.5 to 34.1 ps late
+  (run record power_recovery). None of their registers is a port register
+  over its limit, and the routed ECO stage balances the port registers
+  themselves.
+* Six mutants survive the testbench, which is locked for this release. Four
+  are reached by no input, and two are gaps of the testbench:
+
+  * the tag FIFO pushed when full (top): ``tests/tag_credit.sh`` proves by
+    induction that it is never full when pushed;
+  * the reset synchronizer's bypass held off (slice): it acts only with
+    test_mode high, which no RTL run raises;
+  * a lane's tracking state left without its reset (slice): any tex_rst_n
+    pulse holds the slice's reset for at least five edges, which clears it;
+  * the clock gate passing its latched enable (slice): it would differ only
+    with a bus valid in two cycles in a row, which one block outstanding for
+    each bus rules out;
+  * the APB access flag inverted (top): each register access is carried out
+    four times, so one CTRL write starts two invalidates, and a request
+    accepted while INV_BUSY reads 1 can be served late. The interface
+    specification does not state what stays cached for such a request, and
+    the testbench does not look at it;
+  * the top's tex_clk reset synchronizer's second stage stuck at 1: the band
+    reset copies release on the first tex_clk edge after tex_rst_n rises
+    instead of the third, and req_ready rises two edges after the release
+    instead of four. The testbench checks handshakes, not the edge on which
+    req_ready first rises.
+
+2 Release 1.1
 =============
 
 Baluster-TMU is the cube-map seam fetcher of a mobile GPU's texture unit. It
@@ -28,13 +168,13 @@ signoff`` run (signoff 1.6d, run record release_1_1). Its verdicts:
 * ``signoff run --release`` in the same working copy: tmu_slice SIGNOFF
   PASS (29 checks, the record compared), tmu_top SIGNOFF PASS
   (30 checks, the record compared).
-* ``make handoff`` wrote the 20 views of section 2.1 from the same
+* ``make handoff`` wrote the 20 views of section 3.1 from the same
   databases and read each back without an error.
 
 Both levels are signed off. The runs are recorded at commit 170f343, the
 release commit of 1.1, and later commits change documents only.
 
-1.1 Changes from release 1.0
+2.1 Changes from release 1.0
 ----------------------------
 
 The RTL is unchanged. Every scan chain now starts and ends on an ungated
@@ -57,7 +197,7 @@ reset shorter than its minimum. The tag credits are proved never to push the
 tag FIFO when full (``tests/tag_credit.sh``, also run in CI). Two of release
 1.0's six surviving mutants are now killed.
 
-1.2 Known limitations
+2.2 Known limitations
 ---------------------
 
 The limitations below hold for this release.
@@ -89,7 +229,7 @@ The limitations below hold for this release.
   only with a bus valid in two cycles in a row, which one block outstanding
   for each bus rules out).
 
-2 Release 1.0
+3 Release 1.0
 =============
 
 Release 1.0 is the layouts of commit 413e66e, from a clean-checkout ``make
@@ -110,7 +250,7 @@ Only SIGNOFF PASS is signed off: the top of this release carries the one
 listed miss above. The runs are recorded at commit fbe5bc6, the release commit
 of 1.0.
 
-2.1 Views handed over
+3.1 Views handed over
 ---------------------
 
 ``make handoff`` writes the views of both levels into ``build/handoff`` and
@@ -123,7 +263,7 @@ and commit. The Baluster-TMU integration notes describe the views, the pins,
 the budgets, resets, power, scan and memories, and the Baluster-TMU bank map
 gives the macro of every logical bank.
 
-2.2 Known limitations
+3.2 Known limitations
 ---------------------
 
 The limitations below hold for this release.
