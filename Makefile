@@ -164,6 +164,35 @@ boundary-tables: build/tmu_top/final.def
 	python3 scripts/boundary_tables.py
 
 # ----------------------------------------------------------------------------
+# Held abstract
+# ----------------------------------------------------------------------------
+# Each level keeps release 1.2's outline and pins, held in flow/LEVEL/abstract.tbl.
+# The tables are written from release 1.2's hand-off folder (ABSTRACT_DIR, with
+# both abstracts), and every built abstract is compared with them. The
+# comparison must fail on the slice's abstract with one pin moved.
+abstract-tables:
+	@test -n "$(ABSTRACT_DIR)" || { echo "abstract-tables: set ABSTRACT_DIR to release 1.2's hand-off folder"; false; }
+	@for level in $(LEVELS); do \
+	  margin=$$(sed -n 's/^export CORE_MARGIN *= *//p' flow/$$level/config.mk); \
+	  python3 scripts/abstract_table.py $(ABSTRACT_DIR)/$$level.lef --core-margin $$margin \
+	    --source "release 1.2's hand-off views" -o flow/$$level/abstract.tbl || exit 1; \
+	done
+
+check-abstract: $(SLICE_VIEWS) $(TOP_VIEWS)
+	@status=0; \
+	  for level in $(LEVELS); do \
+	    python3 scripts/abstract_check.py build/$$level/$$level.lef flow/$$level/abstract.tbl || status=1; \
+	  done; \
+	  exit $$status
+
+check-abstract-case:
+	@if python3 scripts/abstract_check.py tests/cases/tmu_slice_pin_moved.lef flow/tmu_slice/abstract.tbl; then \
+	  echo "check-abstract-case: a moved pin passed"; false; \
+	else \
+	  echo "check-abstract-case: the moved pin fails, as it must"; \
+	fi
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
@@ -257,5 +286,5 @@ ci-tag_credit:
 
 .PHONY: model kit kit-force check-256x128 synth synth-tmu_slice synth-tmu_top equiv early coverage \
         scan-shift xcheck tag-credit flat-timing level-targets cell-counts bank-map-doc bank-map-doc-check boundary-tables \
-        design-bench signoff test ci-steps
+        design-bench signoff test ci-steps abstract-tables check-abstract check-abstract-case
 kit-force:
