@@ -19,13 +19,32 @@ proc snap_down {value origin grid} {
 # ============================================================================
 # Outline
 # ============================================================================
-# Core area = (synthesized cell area + macro area) / utilization. The core is
-# as tall as one memory column: half the data macros, a small gap between
-# them and a halo at each end. The tag macros stand in the centre, so the
-# slice is as short as the data column allows, which keeps the top near 2:1.
+# The outline is release 1.2's abstract (abstract.tbl, generated from its
+# LEF), because the top places the slice from that abstract. The outline
+# that the synthesized area would give is still printed for comparison:
+# core area = (synthesized cell area + macro area) / utilization, as tall
+# as one memory column (half the data macros, a small gap between them and
+# a halo at each end).
+set outline [dict create]
+set abstract_pins {}
+set stream [open $flow_dir/$level/abstract.tbl r]
+foreach line [split [read $stream] "\n"] {
+  switch -- [lindex $line 0] {
+    die - core {dict set outline [lindex $line 0] [lrange $line 1 4]}
+    pin        {lappend abstract_pins [lrange $line 1 7]}
+  }
+}
+close $stream
+lassign [dict get $outline die]  die_x0 die_y0 die_x1 die_y1
+lassign [dict get $outline core] core_x0 core_y0 core_x1 core_y1
+set die_width   [expr {$die_x1 - $die_x0}]
+set die_height  [expr {$die_y1 - $die_y0}]
+set core_width  [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
+
 set cell_area  [cell_area [standard_cells]]
 set macro_area [cell_area [macros]]
-set core_area  [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
+set derived_area [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
 
 set data_per_column 0
 set data_height 0.0
@@ -38,19 +57,21 @@ foreach inst [macros] {
 set data_per_column [expr {$data_per_column / 2}]
 set column_height [expr {$data_per_column * $data_height + ($data_per_column - 1) * $::env(MACRO_STACK_GAP) \
   + 2 * $halo_y}]
-set core_height [snap $column_height $row_height]
-set core_width  [snap [expr {$core_area / $core_height}] $site_width]
-set margin      $::env(CORE_MARGIN)
-set die_width   [expr {$core_width + 2 * $margin}]
-set die_height  [expr {$core_height + 2 * $margin}]
+if {$core_height < $column_height} {
+  error [format "outline: core %.3f um high, memory column needs %.3f um" $core_height $column_height]
+}
+set derived_width [snap [expr {$derived_area / [snap $column_height $row_height]}] $site_width]
 
-puts [format "outline: cells %.1f um2, macros %.1f um2, core %.1f um2, column %.1f um" \
-  $cell_area $macro_area $core_area $column_height]
-puts [format "outline: core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
+puts [format "outline: cells %.1f um2, macros %.1f um2, column %.1f um" $cell_area $macro_area $column_height]
+puts [format "outline: held core %.3f x %.3f um, die %.3f x %.3f um, utilization %.2f%%" \
+  $core_width $core_height $die_width $die_height \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts [format "outline: synthesized area at %s%% would give a core %.3f um wide" \
+  $::env(CORE_UTILIZATION) $derived_width]
 
 initialize_floorplan \
-  -die_area  [list 0 0 $die_width $die_height] \
-  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]] \
+  -die_area  [list $die_x0 $die_y0 $die_x1 $die_y1] \
+  -core_area [list $core_x0 $core_y0 $core_x1 $core_y1] \
   -site      $::env(PLACE_SITE)
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
@@ -199,38 +220,39 @@ if {$::env(DECODER_REGION) && [llength $decoder_cells]} {
 # Footprints and results face the remappers in the north band. Block
 # traffic, invalidate and scan face the compressed cache in the south band,
 # where the top's clock trunk also runs, so the clock and reset enter at the
-# middle of the south edge.
-set middle [expr {$die_width / 2.0}]
-set_io_pin_constraint -pin_names [concat [get_ports fp_*] [get_ports res_*]] -region top:*
-set_io_pin_constraint -pin_names {tex_clk tex_rst_n} \
-  -region [format "bottom:%.3f-%.3f" [expr {$middle - 1.0}] [expr {$middle + 1.0}]]
-
-# Each compressed bank's request channel and block bus take a quarter of the
-# south edge, bank 0 at the west and bank 3 at the east, in the order of the
-# banks' macros under the slice row. A bus then reaches the far slices'
-# pins at their near end: bank 0's path to slice 3 is about three quarters
-# of a slice shorter than with the pins mixed along the edge.
-set bank_pins [dict create]
-foreach port [concat [get_ports blkreq_*] [get_ports blk_*]] {
-  set name [get_full_name $port]
-  regexp {^(\w+)\[(\d+)\]$} $name -> bus bit
-  set bank [switch -- $bus {
-    blk_data    {expr {$bit / 128}}
-    blkreq_addr {expr {$bit / 36}}
-    default     {set bit}
-  }]
-  dict lappend bank_pins $bank $name
+# middle of the south edge. Each compressed bank's request channel and block
+# bus take a quarter of the south edge, bank 0 at the west and bank 3 at the
+# east, in the order of the banks' macros under the slice row. A bus then
+# reaches the far slices' pins at their near end: bank 0's path to slice 3
+# is about three quarters of a slice shorter than with the pins mixed along
+# the edge.
+#
+# The pins are placed from the held abstract's table, shape for shape. The
+# pin placer, given the same regions, moved 680 of the 948 pins when only
+# the source of the outline changed (its regions are computed from the die
+# width). Supply pins come from the grid.
+set tech [[ord::get_db] getTech]
+set placed 0
+foreach row $abstract_pins {
+  lassign $row name direction layer x0 y0 x1 y1
+  if {$name in {VDD VSS}} {
+    continue
+  }
+  set bterm [[block] findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "pins: $name of abstract.tbl is no port of $level"
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin [$tech findLayer $layer] [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+  $bpin setPlacementStatus PLACED
+  incr placed
 }
-set section [expr {($die_width - 2 * $halo_x) / 4.0}]
-dict for {bank names} $bank_pins {
-  set x0 [expr {$halo_x + $bank * $section}]
-  set_io_pin_constraint -pin_names $names \
-    -region [format "bottom:%.3f-%.3f" $x0 [expr {$x0 + $section}]]
+foreach bterm [[block] getBTerms] {
+  if {[$bterm getSigType] eq "SIGNAL" && [llength [$bterm getBPins]] == 0} {
+    error "pins: port [$bterm getName] has no row in abstract.tbl"
+  }
 }
-set_io_pin_constraint -pin_names [concat [get_ports inval_*] [get_ports scan_*] [get_ports test_mode]] \
-  -region bottom:*
-place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) \
-  -corner_avoidance $halo_x -exclude left:* -exclude right:*
+puts "pins: $placed shapes placed from abstract.tbl"
 
 # ============================================================================
 # Taps and grid

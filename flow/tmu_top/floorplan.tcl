@@ -7,7 +7,6 @@ set site_width [microns [[site $::env(PLACE_SITE)] getWidth]]
 set row_height [microns [[site $::env(PLACE_SITE)] getHeight]]
 set halo_x     $::env(MACRO_ROWS_HALO_X)
 set halo_y     $::env(MACRO_ROWS_HALO_Y)
-set margin     $::env(CORE_MARGIN)
 set channel    $::env(CHANNEL_WIDTH)
 set endcap_width [microns [[[ord::get_db] findMaster $::env(TAP_CELL_NAME)] getWidth]]
 
@@ -107,38 +106,62 @@ foreach name [lindex $groups 0] {
 }
 puts [format "memory groups: %.3f um wide, pin channels %.3f um (strip %.3f um)" $group_width $pin_channel $strip]
 
+# The outline is release 1.2's abstract (abstract.tbl, generated from its
+# LEF), because the integrator places the top from that abstract.
+set outline [dict create]
+set abstract_pins {}
+set stream [open $flow_dir/$level/abstract.tbl r]
+foreach line [split [read $stream] "\n"] {
+  switch -- [lindex $line 0] {
+    die - core {dict set outline [lindex $line 0] [lrange $line 1 4]}
+    pin        {lappend abstract_pins [lrange $line 1 7]}
+  }
+}
+close $stream
+lassign [dict get $outline die]  die_x0 die_y0 die_x1 die_y1
+lassign [dict get $outline core] core_x0 core_y0 core_x1 core_y1
+set die_width   [expr {$die_x1 - $die_x0}]
+set die_height  [expr {$die_y1 - $die_y0}]
+set core_width  [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
+
 # Core width = four slices and three channels. The channels carry only the
 # tex_clk trunk, the descriptor write bus, the reset and the supply straps,
 # and pins of neighbouring slices never face each other across them.
-set core_width [expr {4 * $slice_width + 3 * $channel}]
+set row_width [expr {4 * $slice_width + 3 * $channel}]
+if {abs($row_width - $core_width) > 1e-6} {
+  error [format "outline: slice row %.3f um wide, held core %.3f um" $row_width $core_width]
+}
 
-# Band heights follow from the band's own cell area at BAND_UTILIZATION. The
-# south band stacks the memory row, its halo and a strip of rows across the
-# core that holds the band's cells at BANK_STRIP_UTILIZATION, lower than the
-# north band's, because the four block buses and the sixteen request
-# channels run along the strip to every slice and overflowed it at 50%. The strip gives the
+# The south band's height follows from its own cell area: it stacks the
+# memory row, its halo and a strip of rows across the core that holds the
+# band's cells at BANK_STRIP_UTILIZATION, lower than the north band's,
+# because the four block buses and the sixteen request channels run along
+# the strip to every slice and overflowed it at 50%. The strip gives the
 # bank logic rows above its own macros, where the band was otherwise only
-# the memory row's height and the logic collected at its two ends.
-# The memory row stands flush with the core's south edge, so it needs a halo
-# on its north side only.
+# the memory row's height and the logic collected at its two ends. The
+# memory row stands flush with the core's south edge, so it needs a halo on
+# its north side only. The north band takes the rest of the held core, and
+# the height that BAND_UTILIZATION would give it is printed beside it.
 set band_density [expr {$::env(BAND_UTILIZATION) / 100.0}]
 set north_cells [group_cells $::env(NORTH_PATTERN)]
 set north_area  [cell_area $north_cells]
 set south_area  [expr {[cell_area [standard_cells]] - $north_area}]
-set north_band  [snap [expr {$north_area / $band_density / $core_width}] $row_height]
 set bank_strip  [snap [expr {$south_area / ($::env(BANK_STRIP_UTILIZATION) / 100.0) / $core_width}] $row_height]
 set south_band  [snap [expr {$macro_height + $halo_y + $bank_strip}] $row_height]
-set core_height [expr {$south_band + [snap $slice_height $row_height] + $north_band}]
+set north_band  [expr {$core_height - $south_band - [snap $slice_height $row_height]}]
+set north_need  [snap [expr {$north_area / $band_density / $core_width}] $row_height]
+if {$north_band < $row_height} {
+  error [format "outline: held core %.3f um high leaves no north band" $core_height]
+}
 
-set die_width  [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
-puts [format "bands: north %.1f um2 in %.2f um, south %.1f um2 in %.2f um (strip %.2f um)" \
-  $north_area $north_band $south_area $south_band $bank_strip]
-puts [format "outline: core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
+puts [format "bands: north %.1f um2 in %.2f um (%.2f um at %s%%), south %.1f um2 in %.2f um (strip %.2f um)" \
+  $north_area $north_band $north_need $::env(BAND_UTILIZATION) $south_area $south_band $bank_strip]
+puts [format "outline: held core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
 
 initialize_floorplan \
-  -die_area  [list 0 0 $die_width $die_height] \
-  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]] \
+  -die_area  [list $die_x0 $die_y0 $die_x1 $die_y1] \
+  -core_area [list $core_x0 $core_y0 $core_x1 $core_y1] \
   -site      $::env(PLACE_SITE)
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
@@ -147,7 +170,6 @@ set core_x0 [microns [$core xMin]]
 set core_y0 [microns [$core yMin]]
 set core_x1 [microns [$core xMax]]
 set core_y1 [microns [$core yMax]]
-set middle  [expr {($core_x0 + $core_x1) / 2.0}]
 
 # ============================================================================
 # Slices
@@ -388,71 +410,39 @@ foreach bank [lsort [dict keys $bank_seeds]] {
 # at the middle of the north edge, AXI at the middle of the south edge with
 # APB to its west and clocks, resets, test ports and the fab_clk and apb_clk
 # chains to its east. Slice chains leave under their slice.
-proc bits {name first count} {
-  set names {}
-  for {set bit $first} {$bit < $first + $count} {incr bit} {
-    lappend names "$name\[$bit\]"
-  }
-  return $names
-}
-
-proc edge_span {edge x0 x1} {
-  return [format "%s:%.3f-%.3f" $edge $x0 $x1]
-}
-
+#
 # The top's twelve tex_clk chains are stitched in stripes from west to east,
 # so chains 32 + 3i to 34 + 3i leave under slice i with the slice's own. From
 # one group at the middle, the end of a west or east chain missed the half
 # period that its port is timed at. Chain inputs stand west of the slice's
 # memory group and outputs east of it, so that no chain port lies under a
 # macro, which would keep the buffer at the pin away from it.
-set pin_pitch [expr {2 * 0.048 * 1.25}]
-for {set lane 0} {$lane < 4} {incr lane} {
-  set x0 [lindex $slice_x $lane]
-  set x1 [expr {$x0 + $slice_width}]
-  set_io_pin_constraint -pin_names [concat [bits req_sample [expr {64 * $lane}] 64] \
-    [bits rsp_texel [expr {32 * $lane}] 32]] -region [edge_span top $x0 $x1]
-  set memory_x0 $x1
-  set memory_x1 $x0
-  foreach bank [lsearch -all $bank_slices $lane] {
-    foreach name [lindex $groups $bank] {
-      set box [[[block] findInst $name] getBBox]
-      set memory_x0 [expr {min($memory_x0, [microns [$box xMin]] - $halo_x)}]
-      set memory_x1 [expr {max($memory_x1, [microns [$box xMax]] + $halo_x)}]
-    }
+#
+# The pins are placed from the held abstract's table, shape for shape, as
+# at the slice, whose pin placer gave another result when only the source
+# of the outline changed. Supply pins come from the grid.
+set tech [[ord::get_db] getTech]
+set placed 0
+foreach row $abstract_pins {
+  lassign $row name direction layer x0 y0 x1 y1
+  if {$name in {VDD VSS}} {
+    continue
   }
-  if {$memory_x0 >= $memory_x1} {
-    set memory_x0 [expr {($x0 + $x1) / 2.0}]
-    set memory_x1 $memory_x0
+  set bterm [[block] findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "pins: $name of abstract.tbl is no port of $level"
   }
-  set_io_pin_constraint -pin_names [concat [bits scan_in [expr {8 * $lane}] 8] \
-    [bits scan_in [expr {32 + 3 * $lane}] 3]] -region [edge_span bottom $x0 $memory_x0]
-  set_io_pin_constraint -pin_names [concat [bits scan_out [expr {8 * $lane}] 8] \
-    [bits scan_out [expr {32 + 3 * $lane}] 3]] -region [edge_span bottom $memory_x1 $x1]
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin [$tech findLayer $layer] [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+  $bpin setPlacementStatus PLACED
+  incr placed
 }
-
-set handshakes [concat req_valid req_ready rsp_valid rsp_ready [get_ports req_tag*] [get_ports rsp_tag*]]
-set span [expr {[llength $handshakes] * $pin_pitch / 2.0}]
-set_io_pin_constraint -pin_names $handshakes -region [edge_span top [expr {$middle - $span}] [expr {$middle + $span}]]
-
-set axi [get_ports axi_*]
-set axi_span [expr {[llength $axi] * $pin_pitch / 2.0}]
-set_io_pin_constraint -pin_names $axi \
-  -region [edge_span bottom [expr {$middle - $axi_span}] [expr {$middle + $axi_span}]]
-
-set apb [get_ports apb_p*]
-set apb_x1 [expr {$middle - $axi_span - 2.0}]
-set_io_pin_constraint -pin_names $apb \
-  -region [edge_span bottom [expr {$apb_x1 - [llength $apb] * $pin_pitch}] $apb_x1]
-
-set control [concat tex_clk fab_clk apb_clk tex_rst_n fab_rst_n apb_rst_n scan_en test_mode \
-  [bits scan_in 44 2] [bits scan_out 44 2]]
-set control_x0 [expr {$middle + $axi_span + 2.0}]
-set_io_pin_constraint -pin_names $control \
-  -region [edge_span bottom $control_x0 [expr {$control_x0 + [llength $control] * $pin_pitch}]]
-
-place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) \
-  -corner_avoidance $halo_x -exclude left:* -exclude right:*
+foreach bterm [[block] getBTerms] {
+  if {[$bterm getSigType] eq "SIGNAL" && [llength [$bterm getBPins]] == 0} {
+    error "pins: port [$bterm getName] has no row in abstract.tbl"
+  }
+}
+puts "pins: $placed shapes placed from abstract.tbl"
 
 # ============================================================================
 # Port buffers
