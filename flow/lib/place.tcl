@@ -9,6 +9,7 @@ load_stage 3_stitch
 source $flow_dir/$level/clock.tcl
 
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
+source $flow_dir/lib/spares.tcl
 
 # ----------------------------------------------------------------------------
 # Port buffers

@@ -39,7 +39,7 @@ export SUPPLY_PIN_LAYER       = M6
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
-export SCAN_EXCLUDE           = \.stage[12]\W
+export SCAN_EXCLUDE           = \.stage[12]\W|^spare_
 export SCAN_DOMAINS           = tex_clk:0:8
 export SCAN_MAX_LENGTH        = 1600
 
@@ -49,6 +49,15 @@ export SCAN_MAX_LENGTH        = 1600
 export PLACE_DENSITY          = 0.68
 export MAX_WIRE_LENGTH        = 100
 export PORT_BUFFER_CELL       = BUFx12_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
+# Spares
+# ----------------------------------------------------------------------------
+export SPARE_PITCH            = 30
+export SPARE_REACH            = 25
+export SPARE_AREA_PCT         = 1.0
+export SPARE_CELLS            = NAND2x1_ASAP7_75t_R:2 NOR2x1_ASAP7_75t_R:2 INVx1_ASAP7_75t_R:2 BUFx2_ASAP7_75t_R:1 AO22x1_ASAP7_75t_R:1 DFFHQNx1_ASAP7_75t_R:1
+export SPARE_TIE_CELL         = TIELOx1_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------
 # Clock tree and routing

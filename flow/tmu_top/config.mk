@@ -44,7 +44,7 @@ export SUPPLY_PIN_LAYER       = M9
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
-export SCAN_EXCLUDE           = \.stage[12]\W
+export SCAN_EXCLUDE           = \.stage[12]\W|^spare_
 export SCAN_DOMAINS           = tex_clk:32:12 fab_clk:44:1 apb_clk:45:1
 export SCAN_MAX_LENGTH        = 1600
 export SCAN_END_AT_PORT       = 1
@@ -54,6 +54,15 @@ export SCAN_END_AT_PORT       = 1
 # ----------------------------------------------------------------------------
 export PLACE_DENSITY          = 0.68
 export MAX_WIRE_LENGTH        = 100
+
+# ----------------------------------------------------------------------------
+# Spares
+# ----------------------------------------------------------------------------
+export SPARE_PITCH            = 30
+export SPARE_REACH            = 25
+export SPARE_AREA_PCT         = 1.0
+export SPARE_CELLS            = NAND2x1_ASAP7_75t_R:2 NOR2x1_ASAP7_75t_R:2 INVx1_ASAP7_75t_R:2 BUFx2_ASAP7_75t_R:1 AO22x1_ASAP7_75t_R:1 DFFHQNx1_ASAP7_75t_R:1
+export SPARE_TIE_CELL         = TIELOx1_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------
 # Clock tree and routing
