@@ -192,6 +192,10 @@ check-abstract-case:
 	  echo "check-abstract-case: the moved pin fails, as it must"; \
 	fi
 
+# The integration notes' table of spare groups from the routed DEFs
+spare-table: build/tmu_slice/final.def build/tmu_top/final.def
+	python3 scripts/spare_table.py --out doc/generated/spares.rst
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
@@ -286,5 +290,5 @@ ci-tag_credit:
 
 .PHONY: model kit kit-force check-256x128 synth synth-tmu_slice synth-tmu_top equiv early coverage \
         scan-shift xcheck tag-credit flat-timing level-targets cell-counts bank-map-doc bank-map-doc-check boundary-tables \
-        design-bench signoff test ci-steps abstract-tables check-abstract check-abstract-case
+        design-bench signoff test ci-steps abstract-tables check-abstract check-abstract-case spare-table
 kit-force:
