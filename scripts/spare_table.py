@@ -57,8 +57,8 @@ def level_section(level, path, groups):
         "",
         f"``{path}`` holds {len(groups)} spare groups with {cells} cells in all:",
         ", ".join(f"{mix[name]} {name}" for name in sorted(mix)) + ".",
-        "The groups are listed below with the extent of their cells, in um from the die's",
-        "origin, and the cells of each kind.",
+        "The groups are listed below with the span of their cells' lower left corners, in um",
+        "from the die's origin, and the cells of each kind.",
         "",
     ]
     rows = []

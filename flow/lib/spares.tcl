@@ -22,40 +22,98 @@ foreach blockage [[block] getBlockages] {
   lappend blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
-set samples {}
+set row_spans [dict create]
 foreach row [[block] getRows] {
   set box [$row getBBox]
-  if {(([$box yMin] - [$core yMin]) / $row_height) % 4 != 0} {
-    continue
+  dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
+}
+
+proc spare_free {x y} {
+  set core [[block] getCoreArea]
+  set height [[site $::env(PLACE_SITE)] getHeight]
+  set row_y [expr {[$core yMin] + (($y - [$core yMin]) / $height) * $height}]
+  if {![dict exists $::row_spans $row_y]} {
+    return 0
   }
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  for {set x [expr {[$box xMin] + $sample_step / 2}]} {$x < [$box xMax]} {incr x $sample_step} {
-    set free 1
-    foreach blocked $blockages {
-      lassign $blocked x0 y0 x1 y1
-      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
-        set free 0
-        break
+  set on_row 0
+  foreach span [dict get $::row_spans $row_y] {
+    if {$x >= [lindex $span 0] && $x < [lindex $span 1]} {
+      set on_row 1
+      break
+    }
+  }
+  if {!$on_row} {
+    return 0
+  }
+  foreach blocked $::blockages {
+    lassign $blocked x0 y0 x1 y1
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# A group is laid out from its site to the east and north, in lines of at
+# most 8 um that end 1 um short of the next blockage or row end. A site
+# needs 1 um free to its west and 3 um to its east over four rows, or
+# legalization pushes the group into a hold strip. Slice channels at the
+# top are 5.9 um wide, so a group there takes more, shorter lines.
+set row_width [dbu 8.0]
+set edge [dbu 1.0]
+proc spare_site_free {x y} {
+  foreach dx [list [expr {-$::edge}] 0 [dbu 1.5] [dbu 3.0]] {
+    for {set line 0} {$line < 4} {incr line} {
+      if {![spare_free [expr {$x + $dx}] [expr {$y + $line * $::row_height}]]} {
+        return 0
       }
     }
-    if {$free} {
-      lappend samples [list $x $y]
+  }
+  return 1
+}
+
+proc spare_line_width {x y} {
+  set step [dbu 0.54]
+  set width 0
+  while {$width < $::row_width && [spare_free [expr {$x + $width + $step + $::edge}] $y]} {
+    incr width $step
+  }
+  return [expr {max($width, [dbu 2.0])}]
+}
+
+set samples {}
+set eligible {}
+dict for {row_y spans} $row_spans {
+  if {(($row_y - [$core yMin]) / $row_height) % 4 != 0} {
+    continue
+  }
+  set y [expr {$row_y + $row_height / 2}]
+  foreach span $spans {
+    lassign $span span_x0 span_x1
+    for {set x [expr {$span_x0 + $sample_step / 2}]} {$x < $span_x1} {incr x $sample_step} {
+      if {[spare_free $x $y]} {
+        lappend samples [list $x $y]
+        if {[spare_site_free $x $y]} {
+          lappend eligible [list $x $y]
+        }
+      }
     }
   }
 }
-if {![llength $samples]} {
+if {![llength $eligible]} {
   error "spares: no free rows found"
 }
 
 # ----------------------------------------------------------------------------
 # Group sites
 # ----------------------------------------------------------------------------
-# One site for each grid square that holds rows, at the sample nearest the
-# square's centre. Squares only partly covered by rows can leave a corner
-# farther than the reach from every site, so each such sample then gets a
-# site of its own, until every sample is within the reach.
+# One site for each grid square that holds room for a group, at the place
+# nearest the square's centre. Squares only partly covered by rows can leave
+# a corner farther than the reach from every site, so the first such sample
+# then gets the nearest free site within the reach, until none is left. The
+# report gives the farthest sample from any site.
 set nearest [dict create]
-foreach sample $samples {
+foreach sample $eligible {
   lassign $sample x y
   set column [expr {($x - [$core xMin]) / $spare_pitch}]
   set line   [expr {($y - [$core yMin]) / $spare_pitch}]
@@ -90,7 +148,19 @@ while {[llength $uncovered]} {
     }
   }
   if {[llength $left]} {
-    lappend sites [lindex $left 0]
+    lassign [lindex $left 0] x y
+    set best ""
+    set best_distance inf
+    foreach sample $eligible {
+      set distance [expr {hypot($x - [lindex $sample 0], $y - [lindex $sample 1])}]
+      if {$distance < $best_distance} {
+        set best $sample
+        set best_distance $distance
+      }
+    }
+    if {$best_distance <= $spare_reach} {
+      lappend sites $best
+    }
     set left [lrange $left 1 end]
   }
   set uncovered $left
@@ -109,6 +179,10 @@ foreach sample $samples {
 # ----------------------------------------------------------------------------
 # Group contents
 # ----------------------------------------------------------------------------
+# The spare flip-flop is a plain DFFHQNx1, which is all that a fix needs
+# (D, CLK and QN). A scan flip-flop off the chains would fail the scan
+# checks, which want every SDFH on a chain with SE on scan_en.
+#
 # A group holds whole copies of SPARE_CELLS, as many as bring all groups
 # together to at least SPARE_AREA_PCT of the placed cell area, which grows
 # by about a twentieth up to routing. Each copy has its own tie
@@ -135,7 +209,7 @@ set copies [expr {max(1, int(ceil($target / ([llength $sites] * $copy_area))))}]
 # ----------------------------------------------------------------------------
 # Insertion
 # ----------------------------------------------------------------------------
-# Cells stand in rows of about 8 um from the site, and legalization takes
+# Cells stand in those lines from the site, and legalization takes
 # them from there. A site inside a region joins that region's group, since
 # the placer keeps other cells out of a region. Tie nets are named apart
 # from their cells: sign-off's netlist reader stops on a net and a cell of
@@ -156,7 +230,6 @@ proc region_group {x y} {
   return ""
 }
 
-set row_width [dbu 8.0]
 set kept_cells {}
 set kept_nets {}
 set spare_count 0
@@ -205,8 +278,9 @@ foreach site $sites {
   }
 
   incr spare_count [llength $members]
+  set line_width [spare_line_width $site_x [expr {$site_y + $row_height / 2}]]
   foreach inst $members {
-    if {$x + [[$inst getMaster] getWidth] > $site_x + $row_width} {
+    if {$x + [[$inst getMaster] getWidth] > $site_x + $line_width} {
       set x $site_x
       set y [expr {$y + $row_height}]
     }
