@@ -84,3 +84,9 @@ gated_hold_margin_5_top,tmu_top,final,-0.4,-0.4,7.4,not kept,0,not kept,not kept
 gated_port_buffer_top,tmu_top,6_cts (failed RSZ-0060),not reached,not reached,not reached,not kept,not reached,not reached,not reached,power_recovery.rst
 gated_release_slice,tmu_slice,final,18.6,0.0,6.5,0.0990,0,9113.9,74.87,power_recovery.rst
 gated_release_top,tmu_top,final,2.1,0.0,4.9,0.0960,0,13781.2,77.26,power_recovery.rst
+abstract_pins,tmu_slice,1_floorplan (680 of 948 pins moved),not reached,not reached,not reached,not reached,not reached,7327.0,66.00,abstract_spares.rst
+spares_round_slice,tmu_slice,final,31.1,0.0,7.4,not kept,0,9200.1,75.29,abstract_spares.rst
+spares_grid_slice,tmu_slice,final,24.2,0.0,9.0,0.0990,0,9137.5,74.98,abstract_spares.rst
+spares_grid_top,tmu_top,final,19.1,0.0,8.6,not kept,0,13563.0,77.10,abstract_spares.rst
+spares_strips_slice,tmu_slice,final,31.1,0.0,7.8,0.0990,0,9182.1,75.20,abstract_spares.rst
+spares_strips_top,tmu_top,final,8.8,0.0,9.4,0.0965,0,13517.1,77.07,abstract_spares.rst
