@@ -1,6 +1,6 @@
 # ============================================================================
 # stitch.tcl
-# First placement and scan chains stitched by location
+# First placement and scan chains stitched by clock branch
 # ============================================================================
 
 source $::env(FLOW_DIR)/lib/common.tcl
@@ -10,37 +10,254 @@ load_stage 2_scan
 global_placement -density $::env(PLACE_DENSITY)
 
 # ----------------------------------------------------------------------------
-# Chain order
+# Clock branches
 # ----------------------------------------------------------------------------
-# A domain's flops are cut into equal vertical stripes, one a chain. Each
-# chain climbs the west half of its stripe and comes down the east half, so
-# it starts and ends near its ports on the south edge.
 proc centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-proc order_chains {flops count} {
-  set located {}
-  foreach flop $flops {
-    lappend located [list $flop {*}[centre $flop]]
+# The clock gate that drives a flop's clock pin, or nothing for a flop on
+# the free tree
+proc clock_branch {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return ""
   }
-  set located [lsort -integer -index 1 $located]
-  set total [llength $located]
-  set chains {}
-  for {set i 0} {$i < $count} {incr i} {
-    set first [expr {$i * $total / $count}]
-    set last  [expr {($i + 1) * $total / $count - 1}]
-    set stripe [lrange $located $first $last]
-    set middle [expr {[llength $stripe] / 2}]
-    set up   [lsort -integer -index 2 [lrange $stripe 0 [expr {$middle - 1}]]]
-    set down [lsort -integer -decreasing -index 2 [lrange $stripe $middle end]]
-    set chain {}
-    foreach entry [concat $up $down] {
-      lappend chain [lindex $entry 0]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return [[$iterm getInst] getName]
     }
-    lappend chains $chain
   }
+  return ""
+}
+
+proc branch_crossings {chain} {
+  set crossings 0
+  set previous [clock_branch [lindex $chain 0]]
+  foreach flop [lrange $chain 1 end] {
+    set branch [clock_branch $flop]
+    if {$branch ne $previous} {
+      incr crossings
+    }
+    set previous $branch
+  }
+  return $crossings
+}
+
+# Entries {flop x y} in nearest-neighbour order, from the entry nearest to
+# the given point
+proc tour {entries x y} {
+  set path {}
+  while {[llength $entries]} {
+    set best 0
+    set best_distance -1
+    set index 0
+    foreach entry $entries {
+      set distance [expr {abs([lindex $entry 1] - $x) + abs([lindex $entry 2] - $y)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    set entry [lindex $entries $best]
+    set entries [lreplace $entries $best $best]
+    lappend path $entry
+    lassign $entry -> x y
+  }
+  return $path
+}
+
+# Where runs from west to east cannot fit the chains, as at the slice, whose
+# largest gates hold 505 to 548 flops each, the largest gate goes first to
+# the chain with room whose stripe centre lies nearest to its own.
+proc deal_gates {gates flops sizes} {
+  set xs [lsort -integer [lmap flop $flops {lindex [centre $flop] 0}]]
+  set centres {}
+  set rooms {}
+  set first 0
+  foreach size $sizes {
+    lappend centres [lindex $xs [expr {$first + $size / 2}]]
+    lappend rooms [expr {$size - 2}]
+    incr first $size
+  }
+  set shares [lrepeat [llength $sizes] {}]
+  foreach gate [lsort -command {apply {{a b} {
+      expr {[llength [lindex $b 3]] - [llength [lindex $a 3]]}}}} $gates] {
+    set size [llength [lindex $gate 3]]
+    set best -1
+    set best_distance -1
+    for {set i 0} {$i < [llength $sizes]} {incr i} {
+      set distance [expr {abs([lindex $centres $i] - [lindex $gate 1])}]
+      if {$size <= [lindex $rooms $i] && ($best < 0 || $distance < $best_distance)} {
+        set best $i
+        set best_distance $distance
+      }
+    }
+    if {$best < 0} {
+      error "gate [lindex $gate 0] of $size flops fits no chain beside its free flops"
+    }
+    lset rooms $best [expr {[lindex $rooms $best] - $size}]
+    lset shares $best [concat [lindex $shares $best] [list $gate]]
+  }
+  puts "scan: gates dealt by size, runs from west to east did not fit"
+  return $shares
+}
+
+# ----------------------------------------------------------------------------
+# Chain order
+# ----------------------------------------------------------------------------
+# A shift step between two clock branches is a hold path whose clocks share
+# only the top of the tree. Stitched by location, the top's chains crossed
+# between branches at 11,337 of 18,169 steps. Each gate's flops therefore
+# run together in one chain, and a chain holds its gates' runs back to back
+# between a head and a tail of free-tree flops, so that a chain with k gates
+# crosses k + 1 times.
+#
+# Gates are dealt to the chains from west to east by their centres, so that
+# each chain keeps the stripe that its ports face, and the free flops make
+# up each chain to the length that equal stripes gave it. The head climbs
+# the west half of the chain's free flops, the gated runs come down the west
+# and go up the east, and the tail comes down the east half to the south
+# edge.
+proc order_chains {flops count} {
+  set groups [dict create]
+  set free {}
+  foreach flop $flops {
+    set entry [list $flop {*}[centre $flop]]
+    set branch [clock_branch $flop]
+    if {$branch eq ""} {
+      lappend free $entry
+    } else {
+      dict lappend groups $branch $entry
+    }
+  }
+
+  set total [llength $flops]
+  set sizes {}
+  for {set i 0} {$i < $count} {incr i} {
+    lappend sizes [expr {($i + 1) * $total / $count - $i * $total / $count}]
+  }
+
+  # Gates by centre, west to east
+  set gates {}
+  set gated 0
+  dict for {branch entries} $groups {
+    set x 0
+    set y 0
+    foreach entry $entries {
+      incr x [lindex $entry 1]
+      incr y [lindex $entry 2]
+    }
+    set size [llength $entries]
+    lappend gates [list $branch [expr {$x / $size}] [expr {$y / $size}] $entries]
+    incr gated $size
+  }
+  set gates [lsort -integer -index 1 $gates]
+
+  # Gates dealt to chains in runs, west to east. Each boundary between runs
+  # stays as near as it can to the gated flops' share of the chains before
+  # it (least squares over the boundaries), and each chain keeps room for
+  # two free flops to start and end on.
+  set prefix {0}
+  foreach gate $gates {
+    lappend prefix [expr {[lindex $prefix end] + [llength [lindex $gate 3]]}]
+  }
+  set gate_count [llength $gates]
+  set best [dict create 0,0 0.0]
+  set share 0.0
+  for {set i 1} {$i <= $count} {incr i} {
+    set room [expr {[lindex $sizes [expr {$i - 1}]] - 2}]
+    set share [expr {$share + double([lindex $sizes [expr {$i - 1}]]) * $gated / $total}]
+    for {set k 0} {$k <= $gate_count} {incr k} {
+      if {$i == $count && $k != $gate_count} {
+        continue
+      }
+      set cost [expr {$i == $count ? 0.0 : ([lindex $prefix $k] - $share) ** 2}]
+      for {set j $k} {$j >= 0} {incr j -1} {
+        if {[lindex $prefix $k] - [lindex $prefix $j] > $room} {
+          break
+        }
+        if {![dict exists $best [expr {$i - 1}],$j]} {
+          continue
+        }
+        set total_cost [expr {[dict get $best [expr {$i - 1}],$j] + $cost}]
+        if {![dict exists $best $i,$k] || $total_cost < [dict get $best $i,$k]} {
+          dict set best $i,$k $total_cost
+          dict set from $i,$k $j
+        }
+      }
+    }
+  }
+  if {[dict exists $best $count,$gate_count]} {
+    set shares {}
+    set k $gate_count
+    for {set i $count} {$i > 0} {incr i -1} {
+      set j [dict get $from $i,$k]
+      set shares [linsert $shares 0 [lrange $gates $j [expr {$k - 1}]]]
+      set k $j
+    }
+  } else {
+    set shares [deal_gates $gates $flops $sizes]
+  }
+
+  # Free flops make up each chain's length, west to east
+  set free [lsort -integer -index 1 $free]
+  set chains {}
+  set next 0
+  for {set i 0} {$i < $count} {incr i} {
+    set gated_here 0
+    foreach gate [lindex $shares $i] {
+      incr gated_here [llength [lindex $gate 3]]
+    }
+    set wanted [expr {[lindex $sizes $i] - $gated_here}]
+    if {$i == $count - 1} {
+      set wanted [expr {[llength $free] - $next}]
+    }
+    if {$wanted < 2} {
+      error "chain $i has room for $wanted free flops, two are needed for its ends"
+    }
+    set own [lrange $free $next [expr {$next + $wanted - 1}]]
+    incr next $wanted
+    if {[llength $own] < 2} {
+      error "chain $i has [llength $own] free flops, two are needed for its ends"
+    }
+
+    set own [lsort -integer -index 1 $own]
+    set middle [expr {[llength $own] / 2}]
+    set head [lsort -integer -index 2 [lrange $own 0 [expr {$middle - 1}]]]
+    set tail [lsort -integer -decreasing -index 2 [lrange $own $middle end]]
+    set split [expr {[lindex $own $middle 1]}]
+
+    set west {}
+    set east {}
+    foreach gate [lindex $shares $i] {
+      if {[lindex $gate 1] < $split} {
+        lappend west $gate
+      } else {
+        lappend east $gate
+      }
+    }
+    set runs [concat [lsort -integer -decreasing -index 2 $west] [lsort -integer -index 2 $east]]
+
+    set order {}
+    foreach entry $head {
+      lappend order [lindex $entry 0]
+    }
+    lassign [lrange [lindex $head end] 1 2] x y
+    foreach gate $runs {
+      foreach entry [tour [lindex $gate 3] $x $y] {
+        lappend order [lindex $entry 0]
+        lassign [lrange $entry 1 2] x y
+      }
+    }
+    foreach entry $tail {
+      lappend order [lindex $entry 0]
+    }
+    lappend chains $order
+  }
+  puts [format "scan: %d gated flops under %d gates, %d on the free tree" $gated [dict size $groups] [llength $free]]
   return $chains
 }
 
@@ -49,16 +266,7 @@ proc order_chains {flops count} {
 # flop behind a clock gate hangs below a leaf of the tree and ran 30 to 80 ps
 # late at the routed top, so each chain starts and ends on an ungated flop.
 proc is_gated {flop} {
-  set net [[$flop findITerm CLK] getNet]
-  if {$net eq "NULL"} {
-    return 0
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-      return 1
-    }
-  }
-  return 0
+  return [expr {[clock_branch $flop] ne ""}]
 }
 
 # A chain that starts on a gated flop starts instead on the ungated flop
@@ -166,6 +374,7 @@ foreach domain $::env(SCAN_DOMAINS) {
     puts "scan: warning, $clock_name has [llength $flops] flops, more than $count chains of $::env(SCAN_MAX_LENGTH)"
   }
   set index $first
+  set domain_crossings 0
   foreach chain [order_chains $flops $count] {
     if {[info exists ::env(SCAN_END_AT_PORT)] && $::env(SCAN_END_AT_PORT)} {
       set chain [start_ungated $chain "scan_in\[$index\]"]
@@ -175,12 +384,16 @@ foreach domain $::env(SCAN_DOMAINS) {
       set chain [end_ungated $chain]
     }
     stitch_chain $chain $index
-    puts [format "scan: chain %2d on %-8s %5d flops" $index $clock_name [llength $chain]]
+    set crossings [branch_crossings $chain]
+    incr domain_crossings $crossings
+    puts [format "scan: chain %2d on %-8s %5d flops, %4d branch crossings" $index $clock_name \
+      [llength $chain] $crossings]
     foreach flop $chain {
       puts $chain_file "$index [$flop getName]"
     }
     incr index
   }
+  puts "scan: $clock_name chains cross between clock branches $domain_crossings times"
 }
 close $chain_file
 
