@@ -55,6 +55,8 @@ if {[info exists ::env(PORT_BUFFER_CELL)] && $::env(PORT_BUFFER_CELL) ne ""} {
   set_dont_touch [get_cells $port_buffers]
 }
 
+source $flow_dir/lib/scan_enable.tcl
+
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
