@@ -84,3 +84,8 @@ gated_hold_margin_5_top,tmu_top,final,-0.4,-0.4,7.4,not kept,0,not kept,not kept
 gated_port_buffer_top,tmu_top,6_cts (failed RSZ-0060),not reached,not reached,not reached,not kept,not reached,not reached,not reached,power_recovery.rst
 gated_release_slice,tmu_slice,final,18.6,0.0,6.5,0.0990,0,9113.9,74.87,power_recovery.rst
 gated_release_top,tmu_top,final,2.1,0.0,4.9,0.0960,0,13781.2,77.26,power_recovery.rst
+scan_branches_1_slice,tmu_slice,final,26.3,0.0,9.8,0.0990,0,8982.7,74.21,scan_branches.rst
+scan_branches_1_top,tmu_top,final,-14.4,-22.2,9.2,0.0969,0,13302.0,76.91,scan_branches.rst
+scan_branches_2_top,tmu_top,8_eco (stopped),not reached,not reached,not reached,0.0969,not reached,not reached,not reached,scan_branches.rst
+scan_branches_3_slice,tmu_slice,final,24.0,0.0,9.7,0.0990,0,8988.0,74.24,scan_branches.rst
+scan_branches_3_top,tmu_top,final,11.4,0.0,3.9,0.0968,0,13304.7,76.91,scan_branches.rst
