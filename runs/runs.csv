@@ -90,3 +90,8 @@ spares_grid_slice,tmu_slice,final,24.2,0.0,9.0,0.0990,0,9137.5,74.98,abstract_sp
 spares_grid_top,tmu_top,final,19.1,0.0,8.6,not kept,0,13563.0,77.10,abstract_spares.rst
 spares_strips_slice,tmu_slice,final,31.1,0.0,7.8,0.0990,0,9182.1,75.20,abstract_spares.rst
 spares_strips_top,tmu_top,final,8.8,0.0,9.4,0.0965,0,13517.1,77.07,abstract_spares.rst
+scan_branches_1_slice,tmu_slice,final,26.3,0.0,9.8,0.0990,0,8982.7,74.21,scan_branches.rst
+scan_branches_1_top,tmu_top,final,-14.4,-22.2,9.2,0.0969,0,13302.0,76.91,scan_branches.rst
+scan_branches_2_top,tmu_top,8_eco (stopped),not reached,not reached,not reached,0.0969,not reached,not reached,not reached,scan_branches.rst
+scan_branches_3_slice,tmu_slice,final,24.0,0.0,9.7,0.0990,0,8988.0,74.24,scan_branches.rst
+scan_branches_3_top,tmu_top,final,11.4,0.0,3.9,0.0968,0,13304.7,76.91,scan_branches.rst
