@@ -349,10 +349,37 @@ dict for {bank seeds} $bank_seeds {
     }
   }
 }
+
+# Far request heads
+# A bank's head for a slice HEAD_REGION_SLICES or more slices away takes its
+# request across most of the die and passes its address on to the fill unit
+# in the middle of the band. Held in the bank's region, the head of slice 0
+# in bank 3 stood at the region's west edge with 2 ps left on both of those
+# paths and 40 ps on its paths inside the bank, so the registers of such a
+# head get a region of their own, HEAD_REGION_REACH wide, beside the bank's
+# region on the side of their slice.
+set far_heads [dict create]
+dict for {bank seeds} $bank_seeds {
+  set bank_slice [lindex $bank_slices $bank]
+  foreach inst $seeds {
+    if {[regexp {\.g_head\\?\[(\d+)\\?\]\.addr_q\\?\[} [$inst getName] -> slot]
+        && abs($slot - $bank_slice) >= $::env(HEAD_REGION_SLICES)} {
+      dict lappend far_heads [list $bank $slot] $inst
+    }
+  }
+}
+set far_members [dict create]
+dict for {key insts} $far_heads {
+  foreach inst $insts {
+    dict set far_members [$inst getName] $key
+  }
+}
+
+set bank_span [dict create]
 foreach bank [lsort [dict keys $bank_seeds]] {
   set members {}
   foreach inst [dict get $bank_seeds $bank] {
-    if {![is_macro $inst]} {
+    if {![is_macro $inst] && ![dict exists $far_members [$inst getName]]} {
       lappend members $inst
     }
   }
@@ -370,6 +397,7 @@ foreach bank [lsort [dict keys $bank_seeds]] {
   }
   set x0 [expr {max($core_x0, $x0 - $::env(BANK_REGION_MARGIN))}]
   set x1 [expr {min($core_x1, $x1 + $::env(BANK_REGION_MARGIN))}]
+  dict set bank_span $bank [list $x0 $x1]
   set region [odb::dbRegion_create [block] bank$bank]
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region [dbu $x0] [dbu $core_y0] [dbu $x1] [dbu $bank_region_top]
@@ -379,6 +407,26 @@ foreach bank [lsort [dict keys $bank_seeds]] {
   }
   puts [format "bank %s region: %d cells (%.1f um2), x %.2f to %.2f um" \
     $bank [llength $members] [cell_area $members] $x0 $x1]
+}
+
+dict for {key insts} $far_heads {
+  lassign $key bank slot
+  lassign [dict get $bank_span $bank] x0 x1
+  if {$slot < [lindex $bank_slices $bank]} {
+    set x1 $x0
+    set x0 [expr {max($core_x0, $x1 - $::env(HEAD_REGION_REACH))}]
+  } else {
+    set x0 $x1
+    set x1 [expr {min($core_x1, $x0 + $::env(HEAD_REGION_REACH))}]
+  }
+  set region [odb::dbRegion_create [block] bank${bank}_head$slot]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [dbu $x0] [dbu $core_y0] [dbu $x1] [dbu $bank_region_top]
+  set group [odb::dbGroup_create $region bank${bank}_head$slot]
+  foreach inst $insts {
+    $group addInst $inst
+  }
+  puts [format "bank %s head %s region: %d registers, x %.2f to %.2f um" $bank $slot [llength $insts] $x0 $x1]
 }
 
 # ============================================================================
