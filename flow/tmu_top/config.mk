@@ -61,6 +61,7 @@ export MAX_WIRE_LENGTH        = 100
 # Clock tree and routing
 # ----------------------------------------------------------------------------
 export SETUP_MARGIN           = 15
+export SETUP_GOAL             = 22
 export HOLD_MARGIN            = 10
 export GLOBAL_ROUTE_REPAIR     = 0
 export MIN_CLOCK_ROUTING_LAYER = M4

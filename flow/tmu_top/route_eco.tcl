@@ -28,10 +28,16 @@ proc data_pins_over {} {
   return $count
 }
 
-# A data pin over its limit counts as 10 ps lost, so that a round that
-# mends one is kept at a small cost in slack.
+# Rounds aim at SETUP_GOAL for setup and HOLD_MARGIN for hold, and are
+# judged by the worse of the two distances. A data pin over its limit counts
+# as 10 ps lost, so that a round that mends one is kept at a small cost in
+# slack.
+set setup_goal  $::env(SETUP_GOAL)
+set hold_margin $::env(HOLD_MARGIN)
+
 proc eco_score {} {
-  return [expr {min([worst_slack -max], [worst_slack -min]) - 10.0 * [data_pins_over]}]
+  return [expr {min([worst_slack -max] - $::setup_goal, [worst_slack -min] - $::hold_margin)
+    - 10.0 * [data_pins_over]}]
 }
 
 # Where the layout tool can take a round back (LAYOUT_HOOKS), a round that
@@ -135,16 +141,20 @@ set_propagated_clock [all_clocks]
 puts [format "eco: constraints read again, setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
 
 
-# Rounds go on until setup keeps 5 ps in hand, because the final stage's
-# extraction read the third round of the first such run 2.7 ps slower than
-# the round's own. A round that loses is taken back and tried again with a
-# setup margin 15 ps wider, twice at most, before the rounds end: with the
-# bus gates balanced, the second loss ended the rounds 2.0 ps short.
+# Rounds go on until setup reaches SETUP_GOAL and hold HOLD_MARGIN. The
+# setup goal stands 2 ps above sign-off's goal of 20 ps, because the final
+# stage's extraction once read a round 2.7 ps slower than the round's own,
+# and setup is repaired 5 ps past it, because rerouting gives some back.
+# Hold repaired to 0 ps ended at +4.9 ps in the flow and +5.0 ps at
+# sign-off, with nothing in hand against sign-off's goal of 5 ps. A round
+# that loses is taken back and tried again with a setup margin 15 ps wider,
+# twice at most, before the rounds end: with the bus gates balanced, the
+# second loss ended the rounds 2.0 ps short.
 set round 1
-set margin 10
+set margin [expr {$setup_goal + 5}]
 set losses 0
 set best [eco_score]
-while {$round <= 6 && ([worst_slack -max] < 5.0 || [worst_slack -min] < 0 || [data_pins_over] > 0)} {
+while {$round <= 6 && [eco_score] < 0} {
   if {$trials} {
     round_begin
   }
@@ -154,7 +164,7 @@ while {$round <= 6 && ([worst_slack -max] < 5.0 || [worst_slack -min] < 0 || [da
     if {[data_pins_over] > 0} {
       repair_design -slew_margin 5 -cap_margin 5
     }
-    repair_timing -hold -hold_margin 0
+    repair_timing -hold -hold_margin $::hold_margin
   }
   set score [eco_score]
   puts [format "eco: round %d, setup margin %d ps, setup %.1f ps, hold %.1f ps, worse of both %.1f ps to %.1f ps" \
@@ -182,8 +192,9 @@ while {$round <= 6 && ([worst_slack -max] < 5.0 || [worst_slack -min] < 0 || [da
 
 # Port registers once more, since the repair rounds reroute the trees' wires
 # too: in the first run with the passes above, two chain ends stood 33 ps
-# early after the rounds. A pass that takes setup or hold below zero is
-# taken back where the layout tool can.
+# early after the rounds. A pass that leaves the goals further off than the
+# rounds did, or that misses them where the rounds met them, is taken back
+# where the layout tool can.
 set errors [port_register_errors]
 if {[llength $errors]} {
   if {$trials} {
@@ -194,7 +205,7 @@ if {[llength $errors]} {
   puts [format "eco: port registers balanced again, setup %.1f ps, hold %.1f ps" \
     [worst_slack -max] [worst_slack -min]]
   if {$trials} {
-    set keep [expr {[worst_slack -max] >= 0 && [worst_slack -min] >= 0}]
+    set keep [expr {[eco_score] >= min($best, 0.0)}]
     round_end $keep
     if {!$keep} {
       set ::last_route $route_before
