@@ -108,3 +108,17 @@ reason = "asserted asynchronously and released by the slice's own reset synchron
 [[goal]]
 figure = "power_mw"
 max    = 64.5
+
+# ----------------------------------------------------------------------------
+# Timing margins
+# ----------------------------------------------------------------------------
+
+# Setup kept near release 1.1's +29.5 ps, and hold 5 ps over zero at both
+# levels, as in release 1.2
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.025
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.005

@@ -170,3 +170,17 @@ reason = "the held address loads only from crossing accesses, which reach descri
 [[goal]]
 figure = "power_mw"
 max    = 348
+
+# ----------------------------------------------------------------------------
+# Timing margins
+# ----------------------------------------------------------------------------
+
+# Setup back near release 1.1's +24.5 ps, which release 1.2's power work
+# took down to +3.8 ps
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.020
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.005
