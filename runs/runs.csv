@@ -84,3 +84,7 @@ gated_hold_margin_5_top,tmu_top,final,-0.4,-0.4,7.4,not kept,0,not kept,not kept
 gated_port_buffer_top,tmu_top,6_cts (failed RSZ-0060),not reached,not reached,not reached,not kept,not reached,not reached,not reached,power_recovery.rst
 gated_release_slice,tmu_slice,final,18.6,0.0,6.5,0.0990,0,9113.9,74.87,power_recovery.rst
 gated_release_top,tmu_top,final,2.1,0.0,4.9,0.0960,0,13781.2,77.26,power_recovery.rst
+margins_slice_1,tmu_slice,final,22.6,0.0,10.7,0.0990,0,9284.0,75.71,top_margins.rst
+margins_top_1,tmu_top,6_cts (stopped: no head region made),not kept,not kept,not kept,not kept,not reached,not kept,not kept,top_margins.rst
+margins_top_2,tmu_top,final,22.1,0.0,10.1,0.0952,0,14037.0,77.45,top_margins.rst
+margins_top_3,tmu_top,final (pass taken back; equals margins_top_2),22.1,0.0,10.1,0.0952,0,14037.0,77.45,top_margins.rst
