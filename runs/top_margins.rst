@@ -163,8 +163,9 @@ The slice added 2,088 cells and the top 4,367. The worst hold endpoints
 that the slice's rounds repaired were scan inputs, and the split of the new
 buffers between shift and functional paths was not counted. Power was not
 measured. The ECO scripts' comments and a blank line of the top's floorplan
-script were changed after these runs and before their commit, so the
-stages' checksums differ from those of the build while their commands are
-the same. The third run was started through ``flow/stage.mk`` for the top's
-last two stages alone, because ``make`` would have redone the slice's ECO
-stage for its changed comment.
+script were changed after these runs and before their commit. ``make
+build/tmu_top/final.odb`` on the committed scripts then redid the slice from
+its ECO stage and the top from its floorplan, and gave the same final DEFs
+(slice ``bf8461dc``, top ``d51db534``), so the figures above hold for the
+committed flow. The third run was started through ``flow/stage.mk`` for the
+top's last two stages alone.
