@@ -95,3 +95,7 @@ scan_branches_1_top,tmu_top,final,-14.4,-22.2,9.2,0.0969,0,13302.0,76.91,scan_br
 scan_branches_2_top,tmu_top,8_eco (stopped),not reached,not reached,not reached,0.0969,not reached,not reached,not reached,scan_branches.rst
 scan_branches_3_slice,tmu_slice,final,24.0,0.0,9.7,0.0990,0,8988.0,74.24,scan_branches.rst
 scan_branches_3_top,tmu_top,final,11.4,0.0,3.9,0.0968,0,13304.7,76.91,scan_branches.rst
+margins_slice_1,tmu_slice,final,22.6,0.0,10.7,0.0990,0,9284.0,75.71,top_margins.rst
+margins_top_1,tmu_top,6_cts (stopped: no head region made),not kept,not kept,not kept,not kept,not reached,not kept,not kept,top_margins.rst
+margins_top_2,tmu_top,final,22.1,0.0,10.1,0.0952,0,14037.0,77.45,top_margins.rst
+margins_top_3,tmu_top,final (pass taken back; equals margins_top_2),22.1,0.0,10.1,0.0952,0,14037.0,77.45,top_margins.rst

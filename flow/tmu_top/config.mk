@@ -29,6 +29,8 @@ export MACRO_ROWS_HALO_Y      = 2.0
 export MACRO_PAIR_GAP         = 0.216
 export BANK_REGION_MARGIN     = 20
 export BANK_REGION_EXCLUDE    = \.blk_data\W
+export HEAD_REGION_SLICES     = 3
+export HEAD_REGION_REACH      = 24
 export PIN_BUFFER_CELL        = BUFx4_ASAP7_75t_SL
 export HOLD_BUF_CELL          = BUFx2_ASAP7_75t_R
 export HOLD_BUFFERS_PER_INPUT = 3
@@ -68,6 +70,7 @@ export SPARE_TIE_CELL         = TIELOx1_ASAP7_75t_R
 # Clock tree and routing
 # ----------------------------------------------------------------------------
 export SETUP_MARGIN           = 15
+export SETUP_GOAL             = 22
 export HOLD_MARGIN            = 10
 export GLOBAL_ROUTE_REPAIR     = 0
 export MIN_CLOCK_ROUTING_LAYER = M4
