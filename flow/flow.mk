@@ -54,10 +54,10 @@ $(1)/$(2).def $(1)/$(2).v: $(1)/$(2).odb ;
 endef
 
 define level_rules
-$(call stage_rules,build/$(1),1_floorplan,floorplan,$(1),$(FLOW_DIR)/$(1)/floorplan.tcl $($(1)_NETLIST) $(2),$($(1)_NETLIST) $(2))
+$(call stage_rules,build/$(1),1_floorplan,floorplan,$(1),$(FLOW_DIR)/$(1)/floorplan.tcl $(FLOW_DIR)/$(1)/abstract.tbl $($(1)_NETLIST) $(2),$($(1)_NETLIST) $(2))
 $(call stage_rules,build/$(1),2_scan,scan,$(1),,build/$(1)/1_floorplan.odb)
 $(call stage_rules,build/$(1),3_stitch,stitch,$(1),,build/$(1)/2_scan.odb)
-$(call stage_rules,build/$(1),4_place,place,$(1),$(FLOW_DIR)/$(1)/clock.tcl,build/$(1)/3_stitch.odb)
+$(call stage_rules,build/$(1),4_place,place,$(1),$(FLOW_DIR)/$(1)/clock.tcl $(FLOW_DIR)/lib/spares.tcl $(FLOW_DIR)/lib/scan_enable.tcl,build/$(1)/3_stitch.odb)
 $(call stage_rules,build/$(1),5_eco,eco,$(1),$(FLOW_DIR)/$(1)/eco.tcl,build/$(1)/4_place.odb)
 $(call stage_rules,build/$(1),6_cts,cts,$(1),$(FLOW_DIR)/$(1)/clock.tcl $(CTS_INPUTS_$(1)),build/$(1)/5_eco.odb $(CTS_INPUTS_$(1)))
 $(call stage_rules,build/$(1),7_route,route,$(1),$(FLOW_DIR)/$(1)/clock.tcl,build/$(1)/6_cts.odb)
