@@ -112,7 +112,7 @@ coverage:
 # Every level from a clean checkout to GDS, the sign-off command on each, one
 # at a time, and the project's own checks of what the command leaves out. A
 # failed level does not stop the rest, and the target fails at the end.
-SIGNOFF_CHECKS := scan-shift xcheck flat-timing level-targets check-floorplan cell-counts check-256x128 bump-sources
+SIGNOFF_CHECKS := scan-shift xcheck flat-timing level-targets check-floorplan cell-counts check-256x128 bump-sources check-abstract
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the runs (a release
 # run does so after a change that moved the figures).
@@ -209,7 +209,7 @@ CI_STEPS := $(foreach level,$(LEVELS),signoff_$(level) early_$(level) layout_$(l
               floorplan_$(level) place_$(level)_wns place_$(level)_hold \
               route_$(level)_wns route_$(level)_hold route_$(level)_drc) \
             scan_shift_tmu_slice scan_shift_tmu_top cell_counts no_256x128 bank_map bank_map_doc ref_selftest \
-            xcheck tag_credit bump_sources
+            xcheck tag_credit bump_sources abstract abstract_case
 
 # Constraints and exceptions are judged on the placed layout, macros,
 # supplies and routes on the routed one, which needs no GDS
@@ -272,6 +272,12 @@ ci-no_256x128: kit build/tmu_slice/final.odb build/tmu_top/final.odb
 
 ci-bump_sources: build/tmu_top/final.odb
 	@$(CI_STEP) bump_sources python3 scripts/bump_sources.py build/tmu_top/final.def signoff/tmu_top.bumps.toml --check
+
+ci-abstract: $(SLICE_VIEWS) $(TOP_VIEWS)
+	@$(CI_STEP) abstract $(MAKE) --no-print-directory check-abstract
+
+ci-abstract_case:
+	@$(CI_STEP) abstract_case $(MAKE) --no-print-directory check-abstract-case
 
 ci-bank_map:
 	@$(CI_STEP) bank_map python3 scripts/bank_map.py
