@@ -31,6 +31,13 @@ clock_tree_synthesis -root_buf $clock_root -buf_list $clock_buffers \
 
 attach_macro_clocks $detached
 
+# The SRAM gates' outputs come from synthesis as signal nets. Marked as
+# clock nets, they route as trunks and repair leaves them alone: the route
+# stage's repair put a buffer on one in the slice, 19 ps late after routing.
+foreach gate [clock_gates] {
+  [[$gate findITerm GCLK] getNet] setSigType CLOCK
+}
+
 # Trees of different clocks, and of hardened blocks, brought together where
 # the level asks for it
 if {[llength [info procs balance_trees]]} {
