@@ -99,3 +99,12 @@ margins_slice_1,tmu_slice,final,22.6,0.0,10.7,0.0990,0,9284.0,75.71,top_margins.
 margins_top_1,tmu_top,6_cts (stopped: no head region made),not kept,not kept,not kept,not kept,not reached,not kept,not kept,top_margins.rst
 margins_top_2,tmu_top,final,22.1,0.0,10.1,0.0952,0,14037.0,77.45,top_margins.rst
 margins_top_3,tmu_top,final (pass taken back; equals margins_top_2),22.1,0.0,10.1,0.0952,0,14037.0,77.45,top_margins.rst
+routed_gates_wide_rule_slice,tmu_slice,final,24.0,0.0,7.0,not kept,0,not kept,not kept,routed_gate_balance.rst
+routed_gates_upper_layers_slice,tmu_slice,final,31.5,0.0,9.2,0.0990,0,9124.8,74.92,routed_gate_balance.rst
+routed_gates_upper_layers_top,tmu_top,final,8.4,0.0,7.6,0.0959,0,13457.6,77.02,routed_gate_balance.rst
+routed_gates_rules_estimate_slice,tmu_slice,final,25.4,0.0,6.8,0.0990,0,9071.9,74.66,routed_gate_balance.rst
+routed_gates_rules_estimate_top,tmu_top,8_eco (stopped),not reached,not reached,not reached,0.0978,not reached,not reached,not reached,routed_gate_balance.rst
+routed_gates_two_pass_slice,tmu_slice,final,15.9,0.0,7.3,0.0990,0,9190.8,75.25,routed_gate_balance.rst
+routed_gates_two_pass_top,tmu_top,final,-3.4,-7.1,7.8,0.0981,0,12951.6,76.65,routed_gate_balance.rst
+routed_gates_rules_two_pass_slice,tmu_slice,final,25.3,0.0,4.5,0.0990,0,9167.9,75.13,routed_gate_balance.rst
+routed_gates_rules_two_pass_top,tmu_top,final,12.2,0.0,8.2,0.0957,0,13166.8,76.81,routed_gate_balance.rst
