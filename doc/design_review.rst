@@ -18,7 +18,10 @@ took release 1.2's clock gates (specification sections 4, 6, 9 and 10.3)
 with the RTL, the simulation models and the flow scripts, and worked the
 macros' readers, the gates' enables, the descriptor and FIFO writes and scan
 through them by reading (rows R23 to R26); it found no fault in the RTL or
-the flow. Every finding below held for the plan as
+the flow. Rows R27 to R34 come from release 1.2's run records and flow
+scripts, read for its margins, clock balance, scan stitching and outline,
+and from the runs of release 1.3 that traced each cause. Every finding below
+held for the plan as
 reviewed. Each row gives the failing case, its severity, the fix now in the
 specification (or the reason for none), and the test or run that covers it.
 
@@ -255,6 +258,83 @@ testbench (``+test=NAME``), the Murphi models, or project scripts.
      - low
      - Section 6 rewritten to match section 9.
      - Flow logs of the release run (6_cts, 8_eco)
+   * - R27
+     - Stitched by location, the top's chains crossed between a gate's
+       branch and the free tree at 11,337 of 18,169 shift steps. Each is a
+       hold path across two branches, and hold repair put 7,273 buffers
+       into the top at the tree stage (3,009 in release 1.1), crowding the
+       south band that the top's long paths cross.
+     - high
+     - Chains stitched by clock branch, each gate's flip-flops in one run
+       (specification section 9): 129 crossings at the top, 36 at the
+       slice.
+     - Run record scan_branches (3,034 hold buffers at the top's tree
+       stage); scan shift simulation of both routed levels
+   * - R28
+     - scan_en was buffered wherever placement put its repeaters. In a
+       development run of release 1.2 it reached an APB register through
+       26 buffers and missed the 2.5 ns bound between tex_clk and apb_clk
+       by 701 ps in flat shift timing at SS; the release layout passed by
+       chance.
+     - medium
+     - A planned scan_en tree, with a branch of its own for the apb_clk
+       registers (specification section 9).
+     - Flat timing, shift mode at SS (run record scan_branches)
+   * - R29
+     - The outline followed the synthesized area, so release 1.2 moved it,
+       and with any outline change the pin placer moved 680 of the slice's
+       948 pins. The integrator places ten blocks from the abstract.
+     - medium
+     - Outline and pins held in a table generated from release 1.2's
+       abstract (specification section 10.3).
+     - ``make check-abstract``, which fails on a slice abstract with one
+       pin moved (``make check-abstract-case``)
+   * - R30
+     - The top's worst path in release 1.2: bank 3's request head for
+       slice 0 stood at the west edge of its bank's region, about 300 um
+       from slice 0, with 2 ps left on the request in and on the address
+       out to the fill unit.
+     - high
+     - Far heads get a region of their own beside their bank, on their
+       slice's side (specification section 10.1).
+     - Run record top_margins
+   * - R31
+     - The routed ECO stage repaired hold to 0 ps, so both levels signed
+       off at +5.0 ps with nothing in hand against the goal.
+     - medium
+     - Hold repaired to 10 ps and the top's setup to 22 ps in the routed
+       ECO rounds (specification section 6), with goals on both figures in
+       the sign-off configurations.
+     - Sign-off setup and hold of the release 1.3 run
+   * - R32
+     - The memory gates' outputs were signal nets, so the route stage's
+       repair buffered one in the slice, and that branch stood 19 to 39 ps
+       late after routing.
+     - medium
+     - The gates' outputs are marked as clock nets at the tree stage
+       (specification section 6).
+     - ``scripts/clock_balance.py --gates`` on the release run
+   * - R33
+     - Gated branches that the tree stage balanced within about 10 ps
+       stood up to 34 ps off the mean after routing, all in the south band.
+       Their drift lies in the trunk above the gates: the south band's
+       trunk nets detour round the macros and come out about 12 ps later
+       than estimated, while the north band's trunks on M6 and M7 come out
+       about 16 ps earlier.
+     - medium
+     - Not closed. Clock layers held to M6 and M7, a double-width rule and
+       a tighter tree-stage balance with a deeper routed trim were tried
+       and did not hold every branch within 15 ps; the release notes list
+       the figures.
+     - Run record routed_gate_balance; clock balance table of the release
+       run
+   * - R34
+     - The levels had no spare cells, so a functional fix after release
+       needed a full new layout.
+     - low
+     - Spare groups at both levels (specification section 10.4).
+     - Spare table in the integration notes; sign-off equivalence and LVS
+       with the spares
 
 2 Model checking
 ================

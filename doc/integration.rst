@@ -243,8 +243,24 @@ constant outputs (the fixed AXI attributes and the low address bits) or
 inputs that nothing reads in functional mode, and the read-back checks each
 of them against the netlist.
 
-9 Open items
-============
+9 Spare cells
+=============
+
+Both levels carry spare cell groups for metal-only changes, spread over the
+standard-cell rows so that every row lies within 25 um of a group
+(specification, section 10.4). Each group holds copies of two NAND2x1, two
+NOR2x1, two INVx1, one BUFx2, one AO22x1 (a 2:1 multiplexer with an
+inverter) and one DFFHQNx1, with every input tied low by its own TIELOx1 and
+every output open. A change takes the cells it needs from the nearest group,
+breaks their ties and routes to them on the metal layers alone. The spare
+flip-flops have their clock tied low and stand outside the scan chains, so a
+change that uses one must also route a clock to it. The tables below are
+generated from the routed levels and are not edited by hand.
+
+.. include:: generated/spares.rst
+
+10 Open items
+=============
 
 Both levels are signed off in the release 1.2 run, on the layouts of commit
 4e24741 (run record ``runs/release_1_2.rst``), and ``signoff/pending``

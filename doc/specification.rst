@@ -298,6 +298,20 @@ moves no gate, and it judges the port registers on extracted wires (section
 9). The SDC is then read again, so that the port budgets count from the
 register nearest the balanced trees' mean.
 
+The gates' outputs are marked as clock nets when the trees are built,
+because synthesis leaves them as signal nets and the route stage's repair
+buffered one memory gate's output in the slice, which put that branch 19 ps
+late after routing.
+
+The routed ECO stage then repairs setup and hold in rounds, each a full
+reroute, until setup reaches SETUP_GOAL (22 ps at the top, 2 ps over the
+sign-off goal of 20 ps) and hold reaches HOLD_MARGIN (10 ps at both levels).
+The hold margin is the sign-off goal of 5 ps plus 5 ps, because sign-off read
+the slice's hold 1.5 ps worse than the flow in release 1.2 and hold inside a
+block reads a few picoseconds worse in flat timing than alone. Repaired to
+0 ps, as up to release 1.2, hold ended at +5.0 ps at sign-off with nothing in
+hand. A round that loses is taken back (run record top_margins).
+
 The two modes are listed below.
 
 =======  ====================================  =========  ==========
@@ -383,11 +397,33 @@ for fab_clk and one for apb_clk, so no chain mixes clocks and no lock-up latch
 is needed. Every chain is at most 1,600 flip-flops long and reaches its own
 top-level port. The top's tex_clk logic has about 17,100 flip-flops, which
 need eleven chains, so twelve leave room for growth. The scan ports are
-declared in the RTL with scan_out tied low, and the chains are stitched by
-location after global placement. The top's tex_clk chains are cut into
-stripes from west to east, and the ports of chains 32 + 3i to 34 + 3i stand on
+declared in the RTL with scan_out tied low, and the chains are stitched after
+global placement. The ports of the top's chains 32 + 3i to 34 + 3i stand on
 the south edge under slice i. The scan flip-flop SDFHx1 has only an inverted
 output, so chains invert, and the scan shift simulation allows for it.
+
+The chains are stitched by clock branch. A shift step from a flip-flop behind
+one clock gate to a flip-flop behind another, or on the free tree, is a hold
+path between two branches that share only the top of the tree. Stitched by
+location alone, as up to release 1.2, the top's chains crossed between
+branches at 11,337 of 18,169 steps, and hold repair put about 7,300 buffers
+into the top at the tree stage. Each gate's flip-flops now run together in
+one chain, and a chain holds its gates' runs back to back between a head and
+a tail of free-tree flip-flops, so a chain with k gates crosses k + 1 times.
+Gates are dealt to the chains from west to east, so each chain keeps the
+stripe that its ports face. The top's crossings fell to 129 and the slice's
+from 3,206 to 36, with chain count and lengths unchanged. The skew across a
+remaining crossing is within 17 ps, so hold repair's delay buffers serve
+there and no lock-up latch is needed (run record scan_branches).
+
+scan_en is distributed by a planned buffer tree, built in the placement stage
+from a root buffer at the pin. The apb_clk registers take a branch of their
+own, because scan_en reaches them against the 2.5 ns bound between tex_clk and
+apb_clk in shift mode. Each slice's pin takes a buffer of its own, and the
+rest of the top is split into a north and a south branch. Leaves drive at most
+24 loads, and repeaters stand at most 60 um apart. Left to placement, scan_en
+reached an APB register through 26 buffers and missed the bound by 701 ps in
+a development run of release 1.2.
 
 A chain's first and last flip-flops face the scan ports, so they count among
 the port registers that the port register skew limit (5% of the period)
@@ -431,6 +467,15 @@ edge. The block buses run along the south band and enter each slice from its
 south edge, so no bus passes through a channel. The channels carry a strip of
 rows for the repeaters of the tex_clk trunk and the reset, the 40-bit
 descriptor write bus and power.
+
+A bank's request head for a slice three slices away (bank 3's head for
+slice 0, bank 0's head for slice 3) takes its request across most of the die
+and passes its address on to the fill unit in the middle of the band. Held
+in the bank's region, the head of slice 0 in bank 3 stood at the region's west
+edge with about 2 ps left on both paths, the top's worst in release 1.2. The
+registers of such a head have a region of their own, 24 um wide
+(HEAD_REGION_REACH), beside their bank's region on the side of their slice,
+which left both paths over 100 ps (run record top_margins).
 
 With the 12 macros in one row at the middle of the band, the banks' logic,
 the four block buses and the sixteen request channels met in a 150 um
@@ -628,6 +673,48 @@ Top core               502.632 x 267.57 um   4 slices of 118.206 um and 3 channe
                                              9.936 um, bands and slice die height
 Top die                504.792 x 269.73 um   136,158 um2, 1.87:1
 =====================  ====================  ==================================================
+
+From release 1.3 the outline and every pin are held at release 1.2's, because
+the integrator places the block from its abstract. Each level's floorplan
+reads its die, core and pins from a table generated from release 1.2's
+abstract (``flow/tmu_slice/abstract.tbl``, ``flow/tmu_top/abstract.tbl``,
+written by ``scripts/abstract_table.py``), and ``make check-abstract``
+compares each built abstract with it and fails on any change of outline,
+pin, layer, shape or place. The slice's starting utilization on the held
+outline is 66.00% (7,327.0 um2 of cells and 5,969.0 um2 of macros over
+20,146.7 um2 of core). With the outline from the synthesized area alone, the
+pin placer moved 680 of the slice's 948 pins, so every signal pin is placed
+from the table.
+
+10.4 Spare cells
+----------------
+
+Both levels carry spare cells for metal-only changes, in groups spread over
+the standard-cell rows on a 30 um grid, with groups added until every row
+lies within 25 um of one. A group holds copies of the set below, with every
+input tied low by its own tie cells and every output open. The kit has no
+2:1 multiplexer, so an AO22 with a spare inverter stands in for one. The
+gates are kept by dont_touch. The flip-flop is a plain DFFHQNx1, left free,
+because the tree builder stops on a dont_touch flip-flop, and a scan
+flip-flop outside the chains would fail the chain checks. Spare flip-flops
+are left out of scan by name (``spare_``).
+
+==========  =====  ========================================
+Cell        Count  Use
+==========  =====  ========================================
+NAND2x1     2      logic
+NOR2x1      2      logic
+INVx1       2      logic, multiplexer select
+BUFx2       1      buffer, repeater
+AO22x1      1      2:1 multiplexer with an inverter
+DFFHQNx1    1      register
+TIELOx1     3      input ties
+==========  =====  ========================================
+
+The groups take about 1% of each level's cell area (SPARE_AREA_PCT): the
+slice has 24 groups of four copies, and the top 65 groups of two. They join
+utilization, power, equivalence and LVS as they are. The integration notes
+list each group's cells and place.
 
 11 Size
 =======

@@ -48,12 +48,12 @@ def kind(master):
     return re.sub(r"_ASAP7_75t_\w+$", "", master)
 
 
-def level_section(level, path, groups):
+def level_section(title, level, path, groups):
     cells = sum(len(members) for members in groups.values())
     mix = Counter(kind(master) for members in groups.values() for _, master, _, _ in members)
     lines = [
-        level,
-        "=" * len(level),
+        title,
+        "-" * len(title),
         "",
         f"``{path}`` holds {len(groups)} spare groups with {cells} cells in all:",
         ", ".join(f"{mix[name]} {name}" for name in sorted(mix)) + ".",
@@ -84,6 +84,7 @@ def main():
     parser = argparse.ArgumentParser(description="Write the spare group tables of both routed levels.")
     parser.add_argument("--build", default="build", help="build folder with LEVEL/final.def")
     parser.add_argument("--out", default="doc/generated/spares.rst", help="table file to write")
+    parser.add_argument("--section", default="9", help="number of the including document's section")
     args = parser.parse_args()
 
     commit = subprocess.run(["git", "rev-parse", "--short=12", "HEAD"], capture_output=True,
@@ -103,9 +104,9 @@ def main():
         "",
     ]
     try:
-        for level in LEVELS:
+        for number, level in enumerate(LEVELS, 1):
             path = f"{args.build}/{level}/final.def"
-            lines += level_section(level, path, read_spares(path))
+            lines += level_section(f"{args.section}.{number} {level}", level, path, read_spares(path))
     except (TableError, OSError) as error:
         print(f"spare_table: {error}", file=sys.stderr)
         return 1
