@@ -108,3 +108,11 @@ routed_gates_two_pass_slice,tmu_slice,final,15.9,0.0,7.3,0.0990,0,9190.8,75.25,r
 routed_gates_two_pass_top,tmu_top,final,-3.4,-7.1,7.8,0.0981,0,12951.6,76.65,routed_gate_balance.rst
 routed_gates_rules_two_pass_slice,tmu_slice,final,25.3,0.0,4.5,0.0990,0,9167.9,75.13,routed_gate_balance.rst
 routed_gates_rules_two_pass_top,tmu_top,final,12.2,0.0,8.2,0.0957,0,13166.8,76.81,routed_gate_balance.rst
+integrate_1_slice,tmu_slice,final,31.4,0.0,9.6,0.0990,0,not kept,not kept,integration_1_3.rst
+integrate_1_top,tmu_top,final,27.4,0.0,11.9,not kept,0,not kept,not kept,integration_1_3.rst
+integrate_2_slice,tmu_slice,final,20.3,0.0,10.2,0.0990,0,9144.4,75.02,integration_1_3.rst
+integrate_2_top,tmu_top,final,30.7,0.0,11.8,0.0971,0,13194.7,76.83,integration_1_3.rst
+integrate_3_slice,tmu_slice,final,24.3,0.0,9.4,0.0990,0,9137.9,74.98,integration_1_3.rst
+integrate_3_top,tmu_top,final,20.1,0.0,11.6,0.0954,0,13393.8,76.98,integration_1_3.rst
+integrate_3_eco_repair_after_hold_top,tmu_top,8_eco (stopped),not reached,not reached,not reached,0.0954,not reached,not reached,not reached,integration_1_3.rst
+integrate_3_eco_repair_round_top,tmu_top,8_eco (stopped),not reached,not reached,not reached,0.0954,not reached,not reached,not reached,integration_1_3.rst
