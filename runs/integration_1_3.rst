@@ -65,5 +65,12 @@ Two trials on the top's ECO rounds were stopped and not kept:
 The release was built from integrate_3's flow (commit 5ac20aa holds the same
 flow and later documents).
 
-Not run on these layouts: sign-off, except the timing checks named in the
-release record, and the flat timing.
+Sign-off's timing checks were run on integrate_3's top before the release
+run (``signoff run signoff/tmu_top.toml --only parasitics,slack,corners``,
+then ``--only clocks``): setup +34.5 ps and hold +11.0 ps, and the port
+register skew at func SS 23.7 ps (``u_ccache.u_fill.tex_alive`` 23.7 ps
+before the mean of 601.9 ps), 0 of 742 port registers over, against 41.6 ps
+on the top of run record top_margins. The flow's own figure, +20.1 ps, reads
+setup 14.4 ps lower than sign-off here.
+
+Not run on integrate_1 and integrate_2: sign-off and the flat timing.
