@@ -157,13 +157,13 @@ specification, section 5.2).
 
 The block has one supply net, VDD, with VSS as its return, so both rails
 carry the same current. At the hit workload of the testbench the whole block
-draws 255.83 mW at the typical corner, counting each slice at the
-51.07 mW of the slice's own run (sign-off runs of tmu_top and tmu_slice in
-the release 1.2 run, layouts of commit 4e24741). These figures rest on the
+draws 253.67 mW at the typical corner, counting each slice at the
+50.87 mW of the slice's own run (sign-off runs of tmu_top and tmu_slice in
+the release 1.3 run, layouts of commit 5ac20aa). These figures rest on the
 typical-only SRAM views and are estimates. Each level's figure holds the
 specification's fixed 30.0 mW for its twelve macros, while the kit's macro
 views add a charge at each clock edge, which the gated macro clocks keep to
-the access cycles (release notes, section 1.2).
+the access cycles (release notes, section 2.2).
 
 The 3% static drop limit of each rail is shared between the levels, 1.0% for
 the slice and 2.0% for the top (specification, section 10.1). The budget
@@ -173,9 +173,9 @@ ahead of those pins is outside it. The measured drops are listed below.
 =======  =====  ==========================  ==============================================
 Level    Share  Worst rail                  Run
 =======  =====  ==========================  ==============================================
-slice    1.0%   0.47% (VSS; VDD 0.38%)      Sign-off run of tmu_slice, release 1.2 run
-top      2.0%   0.96% (VDD; VSS 0.93%)      Sign-off run of tmu_top, release 1.2 run
-both     3.0%   1.40% (VSS; VDD 1.35%)      Targets across levels, release 1.2 run
+slice    1.0%   0.50% (VDD; VSS 0.49%)      Sign-off run of tmu_slice, release 1.3 run
+top      2.0%   0.96% (VDD; VSS 0.92%)      Sign-off run of tmu_top, release 1.3 run
+both     3.0%   1.46% (VDD; VSS 1.41%)      Targets across levels, release 1.3 run
 =======  =====  ==========================  ==============================================
 
 The top's drop is computed with each rail fed from bumps at a 50 um pitch in
@@ -262,10 +262,23 @@ generated from the routed levels and are not edited by hand.
 10 Open items
 =============
 
-Both levels are signed off in the release 1.2 run, on the layouts of commit
-4e24741 (run record ``runs/release_1_2.rst``), and ``signoff/pending``
-lists no open item. The top's margins are thin: setup +3.8 ps at SS, hold
-+5.0 ps at FF, and port register skew 34.8 ps against 35.7 ps at two scan
-chain ends of the fill unit.
+Both levels are signed off in the release 1.3 run, on the layouts of commit
+5ac20aa (run record ``runs/release_1_3.rst``), and ``signoff/pending``
+lists no open item. The margins at sign-off are listed below.
+
+=========  ============  ============  ====================
+Level      Setup, SS     Hold, FF      Port register skew
+=========  ============  ============  ====================
+tmu_slice  +29.1 ps      +8.7 ps       15.0 ps (of 35.7)
+tmu_top    +34.5 ps      +11.0 ps      23.7 ps (of 35.7)
+=========  ============  ============  ====================
+
+Flat timing across both levels gives +20.4 ps of setup at SS and +11.6 ps of
+hold at FF. The chip's own boundary parasitics, a metal fix or a later tool
+version can use some of these margins.
+
+Ten of the top's 124 gated clock branches stand 15.4 to 24.2 ps before the
+register mean after routing, all in the south band (release notes, section
+1.3). None of their registers is a port register over its limit.
 
 .. include:: generated/open_items.rst

@@ -7,7 +7,114 @@
 Baluster-TMU release notes
 =============================
 
-1 Release 1.2
+1 Release 1.3
+=============
+
+Baluster-TMU is the cube-map seam fetcher of a mobile GPU's texture unit. It
+takes four bilinear cube-map samples per clock, moves footprint texels across
+cube edges, decodes ETC2 RGBA8 blocks with EAC alpha, filters, and returns
+four RGBA8 texels per clock in request order. It is one hardened block,
+``tmu_top``, holding four hardened slices (``tmu_slice``) and 60 single-port
+SRAM macros, on ASAP7 at 1.40 GHz (tex_clk, 714 ps).
+
+Release 1.3 is the layouts of commit 5ac20aa, from a clean-checkout ``make
+signoff`` run (signoff 1.6d, run record release_1_3). Its verdicts:
+
+* tmu_slice: SIGNOFF PASS (28 checks). Signed off. Setup +29.1 ps, hold
+  +8.7 ps, power 50.87 mW.
+* tmu_top: SIGNOFF PASS (29 checks). Signed off. Setup +34.5 ps, hold
+  +11.0 ps, port register skew 23.7 ps, power 253.67 mW, each slice counted
+  at its own figure.
+* The project's own checks all pass (run record release_1_3).
+* ``signoff run --release`` of both levels in the same working copy was started after this run; its verdicts are not yet recorded.
+
+Commit 5ac20aa is the release commit of 1.3. The commits after it change
+documents and records only. The testbench and its cases are those of
+release 1.1 and match the lock. The RTL is that of release 1.2.
+
+1.1 Changes from release 1.2
+----------------------------
+
+Release 1.3 is a layout release. Function, latency (23 cycles for interior,
+edge and corner hits), throughput (4.000 samples per clock), the RTL and the
+abstract are those of release 1.2. The changes are listed below, each
+described in the specification:
+
+* the outline and every pin are held at release 1.2's, read from a table
+  generated from release 1.2's abstract, and ``make check-abstract`` fails
+  on any change (section 10.3);
+* the scan chains are stitched by clock branch, and scan_en is distributed
+  by a planned buffer tree (section 9);
+* each clock gate's output is a clock net from the tree stage on, and the
+  routed ECO stage repairs hold to 10 ps and the top's setup to 22 ps
+  (section 6);
+* the compressed banks' request heads for the farthest slices have
+  placement regions of their own (section 10.1);
+* both levels carry spare cell groups for metal-only changes (section 10.4,
+  and the integration notes, section 9);
+* the sign-off configurations hold setup at +25 ps (slice) and +20 ps (top)
+  and hold at +5 ps as goals.
+
+1.2 Margins and power
+---------------------
+
+The figures of the release runs are listed below, sign-off at SS in func mode
+for setup and at FF for hold, and the flow's own counts for the rest.
+
+================================  ============  ============  ============  ============
+Figure                            Slice 1.2     Slice 1.3     Top 1.2       Top 1.3
+================================  ============  ============  ============  ============
+Setup, sign-off                   +31.8 ps      +29.1 ps      +3.8 ps       +34.5 ps
+Hold, sign-off                    +5.0 ps       +8.7 ps       +5.0 ps       +11.0 ps
+Port register skew, SS            10.0 ps       15.0 ps       34.8 ps       23.7 ps
+Flat setup, func SS, top with     --            --            +2.6 ps       +20.4 ps
+its slices
+Hold cells, tree stage            3,654         2,272         7,273         3,665
+Hold cells, routed and ECO        4,659         3,643         9,951         6,225
+Gated branches over 15 ps, tree   0 of 36       0 of 36       1 of 124      4 of 124
+Gated branches over 15 ps,        2 of 36       1 of 36       28 of 124     10 of 124
+routed
+``power_mw``                      51.07 mW      50.87 mW      255.83 mW     253.67 mW
+================================  ============  ============  ============  ============
+
+The power by class is listed below, in mW of each level's own instances
+(``scripts/power_breakdown.py``); ``power_mw`` adds the specification's
+fixed 30.0 mW for each level's twelve macros, and at the top each slice at
+its own figure. The registers include the spare flip-flops, and the clock
+tree fell with the hold cells that the chains no longer need.
+
+================  ==========  ==========  ==========  ==========
+Class             Slice 1.2   Slice 1.3   Top 1.2     Top 1.3
+================  ==========  ==========  ==========  ==========
+macro clock pins  10.32       10.32       0.89        0.89
+macro data pins   0.39        0.37        0.02        0.02
+registers         3.52        3.51        7.98        7.93
+clock tree        1.85        1.67        6.46        4.81
+clock gates       0.08        0.10        0.19        0.23
+logic             3.25        3.25        4.18        4.49
+leakage           1.67        1.66        1.80        1.81
+own instances     21.07       20.87       21.53       20.18
+``power_mw``      51.07       50.87       255.83      253.67
+================  ==========  ==========  ==========  ==========
+
+1.3 Known limitations
+---------------------
+
+The limitations of release 1.2 (section 2.3) hold, except the one on the
+gated branches, which now reads as below.
+
+* The flow balances every clock gate's branch when the trees are built, and
+  the routed ECO stage only shortens the gates' delay chains. After routing,
+  one slice branch stands 15.1 ps early and ten of the top's 124 branches
+  stand 15.4 to 24.2 ps early on the flow's extraction, all compressed bank
+  branches in the south band; at the tree stage four of the top's branches
+  stand 17.6 to 22.7 ps late. The drift lies in the clock trunk above the
+  gates, whose south band nets detour round the macros, and it was late in
+  release 1.2 (run records routed_gate_balance and integration_1_3). None of
+  these registers is a port register over its limit: the port register skew
+  is 23.7 ps at sign-off.
+
+2 Release 1.2
 =============
 
 Baluster-TMU is the cube-map seam fetcher of a mobile GPU's texture unit. It
@@ -30,14 +137,14 @@ signoff`` run (signoff 1.6d, run record release_1_2). Its verdicts:
 * ``signoff run --release`` in the same working copy: tmu_slice SIGNOFF
   PASS (29 checks, the record compared), tmu_top SIGNOFF PASS
   (30 checks, the record compared).
-* ``make handoff`` wrote the 20 views of section 3.1 from the same
+* ``make handoff`` wrote the 20 views of section 4.1 from the same
   databases and read each back without an error.
 
 Commit 4e24741 is the release commit of 1.2. The commits after it change
 documents and records only. The testbench and its cases are those of release 1.1 and
 match the lock.
 
-1.1 Changes from release 1.1
+2.1 Changes from release 1.1
 ----------------------------
 
 Release 1.2 recovers power at the hit workload. Function, latency (23 cycles
@@ -61,7 +168,7 @@ are built, only shortens those gates' buffer chains in the routed ECO stage,
 and at the top balances the port registers on extracted wires before and
 after the ECO rounds (run record power_recovery).
 
-1.2 Power
+2.2 Power
 ---------
 
 The sign-off power check runs at TT on the hit workload. The power by class
@@ -93,7 +200,7 @@ real macro's idle clock power depends on its own views, and with those the
 recovery can be smaller. The clock tree's own share was not reduced
 further (run record power_recovery).
 
-1.3 Known limitations
+2.3 Known limitations
 ---------------------
 
 The limitations below hold for this release.
@@ -147,7 +254,7 @@ The limitations below hold for this release.
     instead of four. The testbench checks handshakes, not the edge on which
     req_ready first rises.
 
-2 Release 1.1
+3 Release 1.1
 =============
 
 Baluster-TMU is the cube-map seam fetcher of a mobile GPU's texture unit. It
@@ -168,13 +275,13 @@ signoff`` run (signoff 1.6d, run record release_1_1). Its verdicts:
 * ``signoff run --release`` in the same working copy: tmu_slice SIGNOFF
   PASS (29 checks, the record compared), tmu_top SIGNOFF PASS
   (30 checks, the record compared).
-* ``make handoff`` wrote the 20 views of section 3.1 from the same
+* ``make handoff`` wrote the 20 views of section 4.1 from the same
   databases and read each back without an error.
 
 Both levels are signed off. The runs are recorded at commit 170f343, the
 release commit of 1.1, and later commits change documents only.
 
-2.1 Changes from release 1.0
+3.1 Changes from release 1.0
 ----------------------------
 
 The RTL is unchanged. Every scan chain now starts and ends on an ungated
@@ -197,7 +304,7 @@ reset shorter than its minimum. The tag credits are proved never to push the
 tag FIFO when full (``tests/tag_credit.sh``, also run in CI). Two of release
 1.0's six surviving mutants are now killed.
 
-2.2 Known limitations
+3.2 Known limitations
 ---------------------
 
 The limitations below hold for this release.
@@ -229,7 +336,7 @@ The limitations below hold for this release.
   only with a bus valid in two cycles in a row, which one block outstanding
   for each bus rules out).
 
-3 Release 1.0
+4 Release 1.0
 =============
 
 Release 1.0 is the layouts of commit 413e66e, from a clean-checkout ``make
@@ -250,7 +357,7 @@ Only SIGNOFF PASS is signed off: the top of this release carries the one
 listed miss above. The runs are recorded at commit fbe5bc6, the release commit
 of 1.0.
 
-3.1 Views handed over
+4.1 Views handed over
 ---------------------
 
 ``make handoff`` writes the views of both levels into ``build/handoff`` and
@@ -263,7 +370,7 @@ and commit. The Baluster-TMU integration notes describe the views, the pins,
 the budgets, resets, power, scan and memories, and the Baluster-TMU bank map
 gives the macro of every logical bank.
 
-3.2 Known limitations
+4.2 Known limitations
 ---------------------
 
 The limitations below hold for this release.
