@@ -116,3 +116,5 @@ integrate_3_slice,tmu_slice,final,24.3,0.0,9.4,0.0990,0,9137.9,74.98,integration
 integrate_3_top,tmu_top,final,20.1,0.0,11.6,0.0954,0,13393.8,76.98,integration_1_3.rst
 integrate_3_eco_repair_after_hold_top,tmu_top,8_eco (stopped),not reached,not reached,not reached,0.0954,not reached,not reached,not reached,integration_1_3.rst
 integrate_3_eco_repair_round_top,tmu_top,8_eco (stopped),not reached,not reached,not reached,0.0954,not reached,not reached,not reached,integration_1_3.rst
+release_1_3_slice,tmu_slice,final (sign-off PASS),24.3,0.0,9.4,0.0990,0,9137.9,74.98,release_1_3.rst
+release_1_3_top,tmu_top,final (sign-off PASS),20.1,0.0,11.6,0.0954,0,13383.0,76.97,release_1_3.rst
