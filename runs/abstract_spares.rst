@@ -146,7 +146,7 @@ spares_grid passed the same project checks (334,031 cells).
 
 The top's sign-off checks were not run, and gatesim, drc and ir were not
 run on any spare layout. The integration notes do not include the spare
-table (``doc/generated/spares.rst``) yet. The stage checksums do not
-cover ``flow/lib/spares.tcl`` or ``abstract.tbl``: a change to either reruns
-nothing until a summed input changes, so these runs removed the placement
-checksum by hand.
+table (``doc/generated/spares.rst``) yet. The stage checksums did not
+cover ``flow/lib/spares.tcl`` or ``abstract.tbl``, so these runs removed the
+placement checksum by hand. Both are now summed (floorplan and placement
+stages), and the integration notes include the table (section 9).

@@ -76,9 +76,9 @@ bins three times larger (BUFx8), and a head (BUFx12f) drives each branch.
 Any connection longer than 60 um gets BUFx12f repeaters, so that design
 repair has no long wire to buffer. The tree's cells are kept from repair
 (``set_dont_touch``) and join the placement group of the region they stand
-in. The stage checksum in ``flow/flow.mk`` does not list the new file, so an
-edit of it alone does not rerun placement; the runs below deleted
-``4_place.sum`` by hand where needed.
+in. At the time of these runs the stage checksum in ``flow/flow.mk`` did not
+list the new file, so the runs below deleted ``4_place.sum`` by hand where
+needed; the placement stage's checksum now includes it.
 
 Runs
 ----
