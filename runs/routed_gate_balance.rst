@@ -206,7 +206,8 @@ new netlists. The function and the registers are untouched; only clock
 buffers and the clock type of the gates' output nets change.
 
 Release 1.3 took only the first of the three flow changes above, the gates'
-outputs as clock nets. Built together with the other changes of release
+outputs as clock nets. The commits named in this record stay on the branch
+``try-gate-balance-trim``. Built together with the other changes of release
 1.3, the tighter balance with the deeper trim left 11 of the top's branches
 early by up to 31.3 ps and the slice's setup at +20.3 ps (run record
 integration_1_3).
