@@ -26,7 +26,12 @@ signoff`` run (signoff 1.6d, run record release_1_3). Its verdicts:
   +11.0 ps, port register skew 23.7 ps, power 253.67 mW, each slice counted
   at its own figure.
 * The project's own checks all pass (run record release_1_3).
-* ``signoff run --release`` of both levels in the same working copy was started after this run; its verdicts are not yet recorded.
+* ``signoff run --release`` in the same working copy: tmu_slice SIGNOFF
+  PASS (29 checks, the record compared), tmu_top SIGNOFF PASS (30 checks,
+  the record compared).
+* The views of both levels: ``make handoff`` wrote the 20 views of section 4.1 from the same
+  databases and read each back without an error, and both abstracts match
+  release 1.2's (``make check-abstract``, 0 differences).
 
 Commit 5ac20aa is the release commit of 1.3. The commits after it change
 documents and records only. The testbench and its cases are those of

@@ -203,7 +203,26 @@ release 1.2's abstract).
 5 Release runs and hand-off
 ---------------------------
 
-``signoff run --release`` of both levels in the same working copy was started after this run; its verdicts are not yet recorded.
+After the sign-off run, ``signoff run signoff/LEVEL.toml --release`` ran on
+each level in the same working copy, one at a time::
+
+    SIGNOFF PASS tmu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS tmu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both compared the record that the sign-off run wrote (tmu_top: record 21 of
+21 items passed). ``make handoff`` then wrote the 20 views from the same
+databases and read each back without an error (slice 110,749 and top 232,112
+instances linked, abstract and timing views agreeing on 946 and 928 signal
+pins, each GDS holding every component), and ``make check-abstract`` found
+0 differences against release 1.2's abstract (slice 948 pins and 1,011
+shapes, top 930 pins and 1,094 shapes).
+
+The hand-off manifest gives the commit as ``5ac20aa05798+changes``. Before
+the release runs, the bank map, the top's boundary tables, the spare tables
+and the layout pictures were regenerated in the same working copy, and the
+record run had rewritten ``runs/signoff.csv``; those files, committed
+afterwards, were the only changes, and none is read by the flow or the
+sign-off command.
 
 6 CI
 ----
