@@ -309,8 +309,11 @@ module tmu_slice #(
   // --------------------------------------------------------------------------
   // Tag compare
   // --------------------------------------------------------------------------
-  // Address bits 35:34 and the valid bit of every slot are flops
+  // Address bits 35:34, the fill's face and the valid bit of every slot are
+  // flops. A fill places the block's quads by its face, so a slot hits only
+  // for a lookup through that same face.
   logic [1:0]  tag_high [4][64];
+  logic [2:0]  tag_face [4][64];
   logic [63:0] slot_valid [4];
   logic [3:0]  hit;
   logic [3:0]  need;
@@ -319,14 +322,17 @@ module tmu_slice #(
   for (genvar p = 0; p < 4; p++) begin : g_compare
     logic [35:6] address;
     logic [1:0]  stored_high;
+    logic [2:0]  stored_face;
     logic        stored_valid;
 
     assign address      = lookup.blk_addr[36*p + 6 +: 30];
     assign stored_high  = tag_high[p][lookup_row[p]];
+    assign stored_face  = tag_face[p][lookup_row[p]];
     assign stored_valid = slot_valid[p][lookup_row[p]];
     assign hit[p]       = lookup.blk_valid[p] & stored_valid
                         & (tag_rdata[p] == address[33:6])
-                        & (stored_high == address[35:34]);
+                        & (stored_high == address[35:34])
+                        & (stored_face == lookup.blk_face[3*p +: 3]);
     assign need[p]      = lookup.blk_valid[p] & ~hit[p];
   end
 
@@ -567,7 +573,9 @@ module tmu_slice #(
   logic [3:0]   fill_load;
   logic [29:0]  fill_tag [4];
   logic [5:0]   fill_row [4];
+  logic [2:0]   fill_face [4];
   logic [511:0] fill_quads [4];
+  logic [2:0]   fill_face_selected;
 
   for (genvar p = 0; p < 4; p++) begin : g_fill
     logic [511:0] permuted;
@@ -595,16 +603,19 @@ module tmu_slice #(
 
     logic [29:0]  tag;
     logic [5:0]   row;
+    logic [2:0]   face;
     logic [511:0] quads;
 
     always_ff @(posedge fill_clk) begin
       tag   <= request_addr[36*p + 6 +: 30];
       row   <= dcache_row(request_addr[36*p +: 36]);
+      face  <= gather_blk_face[3*p +: 3];
       quads <= permuted;
     end
 
     assign fill_tag[p]   = tag;
     assign fill_row[p]   = row;
+    assign fill_face[p]  = face;
     assign fill_quads[p] = quads;
   end
 
@@ -616,9 +627,10 @@ module tmu_slice #(
         fill_bank = 2'(p);
   end
 
-  assign fill_write        = |fill_valid;
-  assign fill_row_selected = fill_row[fill_bank];
-  assign fill_tag_selected = fill_tag[fill_bank];
+  assign fill_write         = |fill_valid;
+  assign fill_row_selected  = fill_row[fill_bank];
+  assign fill_tag_selected  = fill_tag[fill_bank];
+  assign fill_face_selected = fill_face[fill_bank];
 
   for (genvar q = 0; q < 4; q++) begin : g_fill_quad
     assign fill_quad_selected[q] = fill_quads[fill_bank][128*q +: 128];
@@ -664,8 +676,10 @@ module tmu_slice #(
   end
 
   always_ff @(posedge tex_clk) begin
-    if (fill_write)
+    if (fill_write) begin
       tag_high[fill_bank][fill_row_selected] <= fill_tag_selected[29:28];
+      tag_face[fill_bank][fill_row_selected] <= fill_face_selected;
+    end
   end
 
   // --------------------------------------------------------------------------
