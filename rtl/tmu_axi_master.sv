@@ -95,8 +95,12 @@ module tmu_axi_master (
   // Read tracker
   // --------------------------------------------------------------------------
   // One read per ID at a time, so the count of reads owed on an ID is a
-  // single bit. Only fab reset clears it.
+  // single bit. Only fab reset clears it. An ID is held from the load of its
+  // address until its reply, but a beat is expected only once the address
+  // handshake lies at least one edge behind it: a beat that comes earlier, or
+  // in the handshake's own cycle, is dropped as unexpected.
   logic [IDS-1:0] outstanding;
+  logic [IDS-1:0] accepted;
   logic [IDS-1:0] discard;
   logic [1:0]     id_bank [IDS];
   logic [1:0]     id_slot [IDS];
@@ -145,6 +149,21 @@ module tmu_axi_master (
   always_ff @(posedge address_clk) begin
     arid_q    <= free_id;
     arblock_q <= queue_addr;
+  end
+
+  // Address handshake, one edge late
+  logic       handshake_q;
+  logic [3:0] handshake_id_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      handshake_q <= 1'b0;
+    else
+      handshake_q <= arvalid_q & axi_arready;
+  end
+
+  always_ff @(posedge clk) begin
+    handshake_id_q <= arid_q;
   end
 
   assign axi_arvalid = arvalid_q & rst_n_async;
@@ -211,7 +230,7 @@ module tmu_axi_master (
   // --------------------------------------------------------------------------
   logic beat_expected;
 
-  assign beat_expected    = outstanding[beat_id];
+  assign beat_expected    = accepted[beat_id];
   assign response_deliver = beat_valid & beat_expected & ~discard[beat_id] & tex_alive;
   assign response_error   = beat_resp != 2'b00;
   assign response_event   = beat_valid & (~beat_expected | response_error);
@@ -225,18 +244,24 @@ module tmu_axi_master (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       outstanding <= '0;
+      accepted    <= '0;
       discard     <= '0;
     end else begin
       for (int i = 0; i < IDS; i++) begin
         if (ar_load && free_id == 4'(i)) begin
           outstanding[i] <= 1'b1;
           discard[i]     <= ~tex_alive;
-        end else if (beat_valid && beat_id == 4'(i)) begin
+        end else if (beat_valid && beat_expected && beat_id == 4'(i)) begin
           outstanding[i] <= 1'b0;
           discard[i]     <= 1'b0;
         end else if (!tex_alive) begin
           discard[i]     <= outstanding[i];
         end
+
+        if (beat_valid && beat_expected && beat_id == 4'(i))
+          accepted[i] <= 1'b0;
+        else if (handshake_q && handshake_id_q == 4'(i))
+          accepted[i] <= 1'b1;
       end
     end
   end
@@ -254,6 +279,9 @@ module tmu_axi_master (
   // --------------------------------------------------------------------------
   a_id_free : assert property (@(posedge clk) disable iff (!rst_n)
     ar_load |-> !outstanding[free_id]);
+
+  a_accepted_held : assert property (@(posedge clk) disable iff (!rst_n)
+    (accepted & ~outstanding) == '0);
 
   a_ar_stable : assert property (@(posedge clk) disable iff (!rst_n)
     arvalid_q && !axi_arready |=> arvalid_q && $stable(arid_q) && $stable(arblock_q));
