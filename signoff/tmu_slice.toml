@@ -50,11 +50,8 @@ load_ff = 10.0
 # Macros
 # ----------------------------------------------------------------------------
 
-# The layout is made with the flow's copy of the abstract, whose supply
-# rails stand clear of the signal pins
 [[macro]]
 name  = "fakeram_256x64"
-lef   = "build/kit/lef/fakeram_256x64.lef"
 model = ["tb/models/fakeram_256x64.sv"]
 
 [[macro]]

@@ -45,22 +45,16 @@ output_pct = [0.0, 25.0]
 # Macros
 # ----------------------------------------------------------------------------
 
-# The layout is made with the flow's copy of the abstract, whose supply
-# rails stand clear of the signal pins
 [[macro]]
 name  = "fakeram_256x64"
-lef   = "build/kit/lef/fakeram_256x64.lef"
 model = ["tb/models/fakeram_256x64.sv"]
 
 [[macro]]
 name  = "fakeram7_64x28"
 model = ["tb/models/fakeram7_64x28.sv"]
 
-# The layout is made with the flow's copy of the abstract, whose supply
-# rails stand clear of the signal pins
 [[macro]]
 name  = "fakeram7_256x32"
-lef   = "build/kit/lef/fakeram7_256x32.lef"
 model = ["tb/models/fakeram7_256x32.sv"]
 
 [[macro]]
