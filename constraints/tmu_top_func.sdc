@@ -22,6 +22,15 @@ set_clock_uncertainty -setup 40 [get_clocks apb_clk]
 
 set_clock_uncertainty -hold 10 [get_clocks {tex_clk fab_clk apb_clk}]
 
+# The fab_clk pin may rise up to 20 ps before or after its tex_clk edge at
+# the boundary. Between the two clocks the offset is added to the
+# uncertainties above, since an inter-clock value replaces them.
+set fab_offset 20
+set_clock_uncertainty -setup [expr {40 + $fab_offset}] -from [get_clocks tex_clk] -to [get_clocks fab_clk]
+set_clock_uncertainty -setup [expr {20 + $fab_offset}] -from [get_clocks fab_clk] -to [get_clocks tex_clk]
+set_clock_uncertainty -hold  [expr {10 + $fab_offset}] -from [get_clocks tex_clk] -to [get_clocks fab_clk]
+set_clock_uncertainty -hold  [expr {10 + $fab_offset}] -from [get_clocks fab_clk] -to [get_clocks tex_clk]
+
 # ----------------------------------------------------------------------------
 # Variation
 # ----------------------------------------------------------------------------
