@@ -112,7 +112,8 @@ coverage:
 # Every level from a clean checkout to GDS, the sign-off command on each, one
 # at a time, and the project's own checks of what the command leaves out. A
 # failed level does not stop the rest, and the target fails at the end.
-SIGNOFF_CHECKS := scan-shift xcheck flat-timing level-targets check-floorplan cell-counts check-256x128 bump-sources check-abstract
+SIGNOFF_CHECKS := scan-shift xcheck flat-timing level-targets check-floorplan cell-counts check-256x128 bump-sources check-abstract \
+                  memory-pins
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the runs (a release
 # run does so after a change that moved the figures).
@@ -192,6 +193,26 @@ check-abstract-case:
 	  echo "check-abstract-case: the moved pin fails, as it must"; \
 	fi
 
+# The kit's deck at every memory's pin edge, on the memories alone and with
+# the routing around them. The routing must add no marker at a line end on M4;
+# with --abstract the memories' own markers fail too. The test case plants a
+# wire 8 nm past a pin and must fail.
+MEMORY_PINS := python3 scripts/memory_pins.py
+
+memory-pins: build/tmu_slice/final.gds build/tmu_top/final.gds
+	@status=0; \
+	  for level in $(LEVELS); do \
+	    $(MEMORY_PINS) $$level build/$$level/final.gds $(KIT_DIR)/drc/asap7.lydrc build/memory_pins/$$level $(MEMORY_PINS_FLAGS) || status=1; \
+	  done; \
+	  exit $$status
+
+memory-pins-case: build/tmu_slice/final.gds
+	@if $(MEMORY_PINS) tmu_slice build/tmu_slice/final.gds $(KIT_DIR)/drc/asap7.lydrc build/memory_pins/case --plant; then \
+	  echo "memory-pins-case: a wire past a pin passed"; false; \
+	else \
+	  echo "memory-pins-case: the wire past the pin fails, as it must"; \
+	fi
+
 # The integration notes' table of spare groups from the routed DEFs
 spare-table: build/tmu_slice/final.def build/tmu_top/final.def
 	python3 scripts/spare_table.py --out doc/generated/spares.rst
@@ -209,7 +230,7 @@ CI_STEPS := $(foreach level,$(LEVELS),signoff_$(level) early_$(level) layout_$(l
               floorplan_$(level) place_$(level)_wns place_$(level)_hold \
               route_$(level)_wns route_$(level)_hold route_$(level)_drc) \
             scan_shift_tmu_slice scan_shift_tmu_top cell_counts no_256x128 bank_map bank_map_doc ref_selftest \
-            xcheck tag_credit bump_sources abstract abstract_case
+            xcheck tag_credit bump_sources abstract abstract_case memory_pins memory_pins_abstract memory_pins_case
 
 # Constraints and exceptions are judged on the placed layout, macros,
 # supplies and routes on the routed one, which needs no GDS
@@ -279,6 +300,15 @@ ci-abstract: $(SLICE_VIEWS) $(TOP_VIEWS)
 ci-abstract_case:
 	@$(CI_STEP) abstract_case $(MAKE) --no-print-directory check-abstract-case
 
+ci-memory_pins: build/tmu_slice/final.gds build/tmu_top/final.gds
+	@$(CI_STEP) memory_pins $(MAKE) --no-print-directory memory-pins
+
+ci-memory_pins_abstract: build/tmu_slice/final.gds build/tmu_top/final.gds
+	@$(CI_STEP) memory_pins_abstract $(MAKE) --no-print-directory memory-pins MEMORY_PINS_FLAGS=--abstract
+
+ci-memory_pins_case: build/tmu_slice/final.gds
+	@$(CI_STEP) memory_pins_case $(MAKE) --no-print-directory memory-pins-case
+
 ci-bank_map:
 	@$(CI_STEP) bank_map python3 scripts/bank_map.py
 
@@ -296,5 +326,6 @@ ci-tag_credit:
 
 .PHONY: model kit kit-force check-256x128 synth synth-tmu_slice synth-tmu_top equiv early coverage \
         scan-shift xcheck tag-credit flat-timing level-targets cell-counts bank-map-doc bank-map-doc-check boundary-tables \
-        design-bench signoff test ci-steps abstract-tables check-abstract check-abstract-case spare-table
+        design-bench signoff test ci-steps abstract-tables check-abstract check-abstract-case spare-table \
+        memory-pins memory-pins-case
 kit-force:

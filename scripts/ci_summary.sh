@@ -27,7 +27,7 @@ reason() {
 }
 
 figure() {
-  grep -h -E '^(setup|hold)_wns_ps|Verdict|SIGNOFF|checks passed|^total|^check_no|BANK MAP|XCHECK (PASS|FAIL)|TAG CREDIT (PASS|FAIL)|BENCH (PASS|FAIL)' \
+  grep -h -E '^(setup|hold)_wns_ps|Verdict|SIGNOFF|checks passed|^total|^check_no|BANK MAP|XCHECK (PASS|FAIL)|TAG CREDIT (PASS|FAIL)|BENCH (PASS|FAIL)|^memory_pins' \
     "build/ci/$1.log" 2>/dev/null | tail -n 1 | cut -c 1-160
 }
 
