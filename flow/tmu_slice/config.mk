@@ -63,6 +63,7 @@ export SPARE_TIE_CELL         = TIELOx1_ASAP7_75t_R
 # Clock tree and routing
 # ----------------------------------------------------------------------------
 export SETUP_MARGIN           = 15
+export SETUP_GOAL             = 27
 export HOLD_MARGIN            = 10
 export GLOBAL_ROUTE_REPAIR     = 1
 export MIN_CLOCK_ROUTING_LAYER = M4

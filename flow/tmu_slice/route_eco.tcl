@@ -12,24 +12,32 @@ if {[llength $errors]} {
 report_clocks 8_eco_balance
 
 # Setup and hold repair on extracted wires, one incremental routing round at
-# a time, while setup misses or hold is short of HOLD_MARGIN and a round still
-# gains. Setup aims SETUP_MARGIN past zero, because rerouting the changed nets
-# gives some back. Hold is repaired to HOLD_MARGIN, 5 ps over sign-off's
-# goal, because hold inside a block can read 4 to 6 ps worse in flat timing
-# than in the block alone, and the slice's sign-off read hold 1.5 ps worse
-# than the flow (+5.0 ps against +6.5 ps in release 1.2).
+# a time, while setup is short of SETUP_GOAL or hold of HOLD_MARGIN, until a
+# round gains nothing. SETUP_GOAL stands 2 ps above sign-off's goal of
+# 25 ps, and setup is repaired 5 ps past it, because rerouting the changed
+# nets gives some back. Rounds that stopped once setup passed zero left the
+# slice anywhere from +11.9 ps to +24.3 ps, as the route fell. Hold is
+# repaired to HOLD_MARGIN, 5 ps over sign-off's goal, because hold inside a
+# block can read 4 to 6 ps worse in flat timing than in the block alone, and
+# the slice's sign-off read hold 1.5 ps worse than the flow (+5.0 ps against
+# +6.5 ps in release 1.2).
+proc eco_score {} {
+  return [expr {min([worst_slack -max] - $::env(SETUP_GOAL), [worst_slack -min] - $::env(HOLD_MARGIN))}]
+}
+
 set round 1
-set last_slack [worst_slack -max]
-while {$round <= 3 && ($last_slack < 0 || [worst_slack -min] < $::env(HOLD_MARGIN))} {
+set last_score [eco_score]
+while {$round <= 4 && $last_score < 0} {
   eco_round {
-    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_passes 5
+    repair_timing -setup -setup_margin [expr {$::env(SETUP_GOAL) + 5}] -max_passes 5
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
   }
-  set slack [worst_slack -max]
-  puts [format "eco: round %d, setup slack %.1f ps to %.1f ps" $round $last_slack $slack]
-  if {$slack <= $last_slack && $slack < 0} {
+  set score [eco_score]
+  puts [format "eco: round %d, setup %.1f ps, hold %.1f ps, worse of both %.1f ps to %.1f ps" \
+    $round [worst_slack -max] [worst_slack -min] $last_score $score]
+  if {$score <= $last_score} {
     break
   }
-  set last_slack $slack
+  set last_score $score
   incr round
 }
