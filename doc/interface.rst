@@ -207,11 +207,12 @@ Face   Off at    Face      x         y
 
 Each face of a cube map is stored as 4x4-texel blocks in row-major block
 order. The block of texel (x, y) on face f of descriptor d has the block
-address base(d, f) + (y >> 2)(S/4) + (x >> 2), and its 16 bytes start at the
-byte address 16 times that. Bytes 0 to 7 hold the EAC alpha block and bytes 8
-to 15 the ETC2 RGB block, each as a 64-bit big-endian word, which is the
-ETC2 RGBA8 format with EAC alpha of the Khronos Data Format Specification. All
-ETC2 colour modes are decoded (individual, differential, T, H and planar).
+address base(d, f) + (y >> 2)(S/4) + (x >> 2), taken modulo 2^36, and its
+16 bytes start at the byte address 16 times that. Bytes 0 to 7 hold the EAC
+alpha block and bytes 8 to 15 the ETC2 RGB block, each as a 64-bit big-endian
+word, which is the ETC2 RGBA8 format with EAC alpha of the Khronos Data Format
+Specification. All ETC2 colour modes are decoded (individual, differential, T,
+H and planar).
 
 A texel is returned as RGBA8 with R in bits [7:0], G in [15:8], B in [23:16]
 and A in [31:24].
@@ -233,12 +234,14 @@ after power-up before the first request that uses them.
 Registers are 32 bits wide at the byte offsets below. An access to any other
 offset completes with apb_pslverr = 1, reads 0 and writes nothing. A write
 whose apb_pstrb is not 4'b1111 completes with apb_pslverr = 1 and writes
-nothing.
+nothing. Bits that the table does not list read 0, and writes to them are
+ignored.
 
 ======================  =======  ======  ==================================================
 Offset                  Name     Access  Fields
 ======================  =======  ======  ==================================================
-0x000                   ID       RO      0x544D5501
+0x000                   ID       RO      0x544D5501. A write completes without an error
+                                         and has no effect.
 0x004                   CTRL     WO      bit 0 INV_DECODED: invalidate the four decoded
                                          caches. bit 1 INV_ALL: invalidate the decoded and
                                          the compressed caches. Reads 0.
@@ -248,7 +251,8 @@ Offset                  Name     Access  Fields
 0x100 + 0x40 d + 8 f    BASE_LO  RW      bits [31:4]: byte-address bits [31:4] of the
                                          base of face f of descriptor d. Bits [3:0] read 0.
 0x104 + 0x40 d + 8 f    BASE_HI  RW      bits [7:0]: byte-address bits [39:32]
-0x130 + 0x40 d          SIZE     RW      bits [3:0]: L, the log2 of the face size (2..14)
+0x130 + 0x40 d          SIZE     RW      bits [3:0]: L, the log2 of the face size (2..14).
+                                         Any value reads back as written.
 ======================  =======  ======  ==================================================
 
 7 Resets
@@ -266,7 +270,11 @@ tex_rst_n    8 tex_clk cycles             Requests in flight are dropped and no 
                                           returned for them. Both caches are emptied. The
                                           descriptors keep their values. AXI reads still
                                           outstanding complete on the AXI side and their data
-                                          is discarded.
+                                          is discarded. STATUS is cleared, and an error
+                                          response to a discarded read counts in it if it
+                                          arrives after the reset ends. An APB access in
+                                          progress completes after the reset ends, and a
+                                          write in it may be carried out a second time.
 fab_rst_n    8 fab_clk cycles             The AXI interface reset, shared with the fabric.
                                           Outstanding reads are dropped on both sides. Misses
                                           that were waiting are read again after the reset
@@ -286,9 +294,10 @@ below.
 Case                                           Outcome
 =============================================  =================================================
 Results                                        Always in request order, one per request.
-Two samples (of one or of different requests)  The block is read from AXI at most once while it
-need the same compressed block                 stays in the compressed cache; each sample gets
-                                               the same data.
+Two samples (of one or of different requests)  The block is read from AXI at most once for each
+need the same compressed block                 compressed bank that holds it, from its miss until
+                                               it leaves that bank. Each sample gets the same
+                                               data.
 A fill and a read on one compressed bank       The read sees either the old content or the
                                                filled block; the result is the same, because a
                                                filled block was not valid before.
@@ -298,8 +307,8 @@ Invalidate against requests in flight          A request accepted after STATUS.I
                                                while INV_BUSY is 1 may see either.
 Descriptor write against requests in flight    A request accepted after the APB write has
                                                completed (apb_pready) uses the new value. A
-                                               request accepted while the write is in progress
-                                               may use either.
+                                               request accepted while the write is in progress,
+                                               or in flight when it starts, may use either.
 Memory written while blocks are cached         Not seen until an invalidate. Software must
                                                invalidate after changing texture memory.
 =============================================  =================================================
