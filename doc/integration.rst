@@ -125,22 +125,8 @@ apb_rst_n   10000           held at 1
 Each clock domain has one active-low reset, asserted asynchronously and
 released through a synchronizer of its own domain (specification, section 7).
 The tex_clk logic leaves reset three tex_clk edges after tex_rst_n rises. The
-minimum lengths and the effect of each reset alone are listed below, as the
-interface specification gives them in section 7.
-
-===========  ================  ===================================================
-Reset        Minimum length    Effect of this reset alone
-===========  ================  ===================================================
-tex_rst_n    8 tex_clk cycles  Requests in flight are dropped, both caches are
-                               emptied and the descriptors keep their values. AXI
-                               reads still outstanding complete and their data is
-                               discarded.
-fab_rst_n    8 fab_clk cycles  The AXI interface reset, shared with the fabric.
-                               Outstanding reads are dropped on both sides, and
-                               waiting misses are read again after the reset.
-apb_rst_n    8 apb_clk cycles  An APB access in progress is abandoned. A write is
-                               done whole or not at all.
-===========  ================  ===================================================
+minimum length of each reset and the effect of each reset alone are given in
+the interface specification, section 7.
 
 No port takes part in a transfer while the reset of its domain is asserted,
 from the first cycle of the reset on. The specifications define the effect

@@ -78,6 +78,57 @@ and is off the latency path. The footprint behind a miss has already read the
 banks, so it is replayed after the fills are written and never uses a slot
 that a fill replaced.
 
+The slice's ports are listed below. The footprint, result and block request
+channels are valid/ready channels as at the top's ports. A footprint carries
+one block entry for each tag bank p, one quad entry for each quad bank q and
+the four texels t, numbered as in the interface specification, section 3.
+
+================  =====  =====  ====================================================
+Port              Dir    Bits   Description
+================  =====  =====  ====================================================
+tex_clk           in     1
+tex_rst_n         in     1      the top's south reset copy, synchronized again
+                                inside (section 7)
+fp_valid          in     1      footprint present
+fp_ready          out    1      footprint accepted on this edge
+fp_blk_valid      in     4      block entry p in use, in bit p
+fp_blk_addr       in     144    block address of entry p in bits [36p+35:36p]
+fp_blk_face       in     12     face of entry p in bits [3p+2:3p]
+fp_quad_valid     in     4      quad entry q in use, in bit q
+fp_quad_bank      in     8      tag bank of the block that holds quad q, in bits
+                                [2q+1:2q]
+fp_quad_pos       in     8      place of quad q in its block, {y[1], x[1]} of its
+                                texels, in bits [2q+1:2q]
+fp_tex_qbank      in     8      quad entry of texel t in bits [2t+1:2t]
+fp_tex_pos        in     8      place of texel t in its quad, {y[0], x[0]}, in
+                                bits [2t+1:2t]
+fp_tex_missing    in     4      texel t is the missing corner texel, in bit t
+fp_frac_u         in     8      fraction fx of the footprint
+fp_frac_v         in     8      fraction fy of the footprint
+res_valid         out    1      result present
+res_ready         in     1      result taken on this edge
+res_texel         out    32     filtered RGBA8 texel
+blkreq_valid      out    4      block request to compressed bank p, in bit p
+blkreq_ready      in     4      request taken on this edge, in bit p
+blkreq_addr       out    144    block address of request p in bits [36p+35:36p]
+blk_valid         in     4      block of bus p for this slice, in bit p
+blk_data          in     512    block of bus p in bits [128p+127:128p]
+blk_error         in     4      AXI error on the block of bus p, in bit p
+inval_req         in     1      invalidate the decoded cache
+inval_done        out    1      decoded cache invalidated
+scan_en           in     1      as at the top
+test_mode         in     1      as at the top
+scan_in           in     8      the slice's chains 0 to 7
+scan_out          out    8      as scan_in
+================  =====  =====  ====================================================
+
+At most one request per bus is outstanding. Its block returns as a one-cycle
+blk_valid pulse, at the earliest in the cycle after the request is taken, with
+blk_data (byte k of the block in bits [8k+7:8k] of its bus's 128 bits) and
+blk_error. inval_req is held until inval_done rises, and inval_done falls
+after inval_req falls. inval_done rises only with no block request
+outstanding and every fill written.
+
 2.3 Compressed cache
 --------------------
 
@@ -151,10 +202,12 @@ compressed (top)   8       r0..r3 = a1..a4, r4 = XOR of a(5+4j), r5 = XOR of a(6
 The decoded tag stores a[35:6] and the compressed tag a[35:8]. The low address
 bits follow from the row and the tag, so two descriptors never alias. With
 16 KiB-aligned face bases, a whole 64x64 face is resident in a decoded cache
-and a whole 128x128 face in the compressed cache. A larger face keeps any
-64x64 (or 128x128) texel window resident when its base is aligned to the face
-itself, because otherwise a carry out of the base reaches the hashed bits.
-``scripts/bank_map.py`` checks both for face widths from 2 to 4,096 blocks.
+and a whole 128x128 face in the compressed cache. A larger face whose base is
+aligned to the face itself keeps any 64x64 (or 128x128) texel window aligned
+to its own size resident. Otherwise a carry out of the base or of the
+window's offset reaches the hashed bits. ``scripts/bank_map.py`` checks the
+whole face, and for a larger face the window at its origin, for face widths
+from 2 to 4,096 blocks.
 
 4 Memories
 ==========
@@ -222,7 +275,9 @@ The testbench holds the design to these counts, not only to the limit. Every
 quad that the latency run times must take the base plus its further reads in
 the busiest bank. Every request that a run knows to hit must give its result
 12 cycles after its request handshake, or in the cycle after the result ahead
-of it when results queue, and not a cycle later or earlier.
+of it when results queue, and not a cycle later or earlier. A hit accepted
+while a decoded miss is in flight is the exception. It is replayed after that
+miss's fills are written (section 2.2) and may come up to five cycles later.
 
 5.2 Worst quads
 ---------------
