@@ -60,7 +60,7 @@ $(call stage_rules,build/$(1),3_stitch,stitch,$(1),,build/$(1)/2_scan.odb)
 $(call stage_rules,build/$(1),4_place,place,$(1),$(FLOW_DIR)/$(1)/clock.tcl $(FLOW_DIR)/lib/spares.tcl $(FLOW_DIR)/lib/scan_enable.tcl,build/$(1)/3_stitch.odb)
 $(call stage_rules,build/$(1),5_eco,eco,$(1),$(FLOW_DIR)/$(1)/eco.tcl,build/$(1)/4_place.odb)
 $(call stage_rules,build/$(1),6_cts,cts,$(1),$(FLOW_DIR)/$(1)/clock.tcl $(CTS_INPUTS_$(1)),build/$(1)/5_eco.odb $(CTS_INPUTS_$(1)))
-$(call stage_rules,build/$(1),7_route,route,$(1),$(FLOW_DIR)/$(1)/clock.tcl,build/$(1)/6_cts.odb)
+$(call stage_rules,build/$(1),7_route,route,$(1),$(FLOW_DIR)/$(1)/clock.tcl $(FLOW_DIR)/lib/memory_keepout.tcl,build/$(1)/6_cts.odb)
 $(call stage_rules,build/$(1),8_eco,route_eco,$(1),$(FLOW_DIR)/$(1)/clock.tcl $(FLOW_DIR)/$(1)/route_eco.tcl $(LAYOUT_HOOKS_$(1)),build/$(1)/7_route.odb)
 $(call stage_rules,build/$(1),final,final,$(1),,build/$(1)/8_eco.odb)
 build/$(1)/final.spef: build/$(1)/final.odb ;

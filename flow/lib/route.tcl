@@ -13,6 +13,10 @@ set_propagated_clock [all_clocks]
 # ----------------------------------------------------------------------------
 # Global routing
 # ----------------------------------------------------------------------------
+if {[info exists ::env(MEMORY_PIN_KEEPOUT)]} {
+  source $flow_dir/lib/memory_keepout.tcl
+}
+
 # Each layer keeps the share of its tracks that the level's settings leave
 # it; the router fails on overflow.
 foreach {layers adjustment} $::env(ROUTE_LAYER_ADJUSTMENT) {

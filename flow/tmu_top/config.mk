@@ -71,6 +71,7 @@ export SPARE_TIE_CELL         = TIELOx1_ASAP7_75t_R
 # ----------------------------------------------------------------------------
 export SETUP_MARGIN           = 15
 export SETUP_GOAL             = 22
+export MEMORY_PIN_KEEPOUT     = 0.5
 export HOLD_MARGIN            = 10
 export GLOBAL_ROUTE_REPAIR     = 0
 export MIN_CLOCK_ROUTING_LAYER = M4
