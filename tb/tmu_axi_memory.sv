@@ -46,6 +46,7 @@ module tmu_axi_memory (
   // Beat on the R channel; inputs of the design change only at the falling edge
   bit        beat_unexpected = 1'b0;
   bit        beat_taken      = 1'b0;
+  bit        beat_stray      = 1'b0;
 
   initial begin
     arready = 1'b0;
@@ -136,6 +137,11 @@ module tmu_axi_memory (
         if (beat_unexpected) begin
           axi_unexpected_beats++;
           axi_unexpected_beat = 1'b0;
+          if (beat_stray) begin
+            axi_stray_beats++;
+            axi_stray_before    = 1'b0;
+            axi_stray_handshake = 1'b0;
+          end
         end else begin
           if (rresp != 2'b00) begin
             axi_error_beats++;
@@ -149,8 +155,45 @@ module tmu_axi_memory (
         end
         beat_taken = 1'b1;
       end
+
+      // Stray beat past its handshake
+      if (beat_stray && rvalid && rready !== 1'b1 && arvalid === 1'b1 && arready) begin
+        report_error($sformatf("AXI stray beat with ID %0d still waiting after its AR handshake", rid));
+      end
     end
   end
+
+  // ==========================================================================
+  // Stray beats
+  // ==========================================================================
+
+  // The waiting AR's read is not yet outstanding, so a beat with its ID must
+  // be dropped. A beat is offered in the handshake cycle only while rready is
+  // high, and otherwise holds arready low until it is taken, because a beat
+  // left waiting past the handshake would be the read's own reply.
+  function automatic bit stray_beat_due();
+    if (arvalid !== 1'b1 || pending[arid].size() != 0) begin
+      return 1'b0;
+    end
+    if (axi_stray_handshake) begin
+      if (rready !== 1'b1) begin
+        return 1'b0;
+      end
+      arready = 1'b1;
+      return 1'b1;
+    end
+    if (axi_stray_before) begin
+      arready = 1'b0;
+      return 1'b1;
+    end
+    if (axi_stray_percent > 0 && random_percent(axi_stray_percent)) begin
+      if (rready !== 1'b1) begin
+        arready = 1'b0;
+      end
+      return 1'b1;
+    end
+    return 1'b0;
+  endfunction
 
   // ==========================================================================
   // Drive at the falling edge
@@ -161,6 +204,17 @@ module tmu_axi_memory (
     int id;
     read_t read;
     int free_id;
+
+    if (stray_beat_due()) begin
+      rvalid          = 1'b1;
+      rid             = arid;
+      rresp           = 2'b00;
+      rlast           = 1'b1;
+      rdata           = {random64(), random64(), random64(), random64()};
+      beat_unexpected = 1'b1;
+      beat_stray      = 1'b1;
+      return;
+    end
 
     for (int i = 0; i < 16; i++) begin
       if (pending[i].size() > 0 && pending[i][0].due <= cycle) begin
@@ -211,6 +265,10 @@ module tmu_axi_memory (
     if (!rst_n || beat_taken) begin
       rvalid     = 1'b0;
       beat_taken = 1'b0;
+      beat_stray = 1'b0;
+    end
+    if (rst_n && rvalid && beat_stray) begin
+      arready = 1'b0;
     end
     if (rst_n && !rvalid) begin
       present_beat();

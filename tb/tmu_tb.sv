@@ -1448,6 +1448,8 @@ module tmu_tb;
     bit [35:0] failed [$];
     bit [35:0] block;
     int error_beats_before;
+    int stray_beats_before;
+    int unexpected_before;
     int expected_count;
     int reads_before;
     bit [5:0][35:0] base;
@@ -1600,6 +1602,139 @@ module tmu_tb;
       end
       issue(quad);
     end
+
+    // A beat with the waiting AR's ID, ahead of its handshake and with it
+    wait_idle();
+    apb_write(12'h008, 32'h0000_0002);
+    for (int round = 0; round < 4; round++) begin
+      stray_beat_case(round % 2 == 1);
+    end
+
+    // Random traffic with stray beats
+    error_beats_before  = axi_error_beats;
+    stray_beats_before  = axi_stray_beats;
+    unexpected_before   = axi_unexpected_beats;
+    axi_latency_min     = 1;
+    axi_latency_max     = 16;
+    axi_rvalid_percent  = 70;
+    axi_arready_percent = 60;
+    axi_stray_percent   = 15;
+    for (int n = 0; n < 150; n++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        quad[lane] = random_sample(random_range(0, 3));
+      end
+      issue(quad);
+    end
+    wait_idle();
+    axi_stray_percent = 0;
+    wait_tex(40);
+    read_status(status);
+    expected_count = axi_error_beats - error_beats_before + axi_unexpected_beats - unexpected_before;
+    if (expected_count > 255) begin
+      expected_count = 255;
+    end
+    if (axi_stray_beats == stray_beats_before) begin
+      report_error("no stray AXI beat took place in random traffic");
+    end
+    if (status[1] !== 1'b1 || status[15:8] !== 8'(expected_count)) begin
+      report_error($sformatf("STATUS %h after %0d stray beats and %0d failed reads, expected AXI_ERROR and count %0d",
+                             status, axi_stray_beats - stray_beats_before, axi_error_beats - error_beats_before,
+                             expected_count));
+    end
+    apb_write(12'h008, 32'h0000_0002);
+  endtask
+
+  // Four footprints inside one block of one face
+  function automatic bit [3:0][63:0] one_block_quad(int descriptor);
+    bit [3:0][63:0] quad;
+    int level;
+    int blocks;
+    int face;
+    int block_x;
+    int block_y;
+    level   = level_of(descriptor);
+    blocks  = 1 << (level - 2);
+    face    = random_range(0, 5);
+    block_x = random_range(0, blocks - 1);
+    block_y = random_range(0, blocks - 1);
+    for (int lane = 0; lane < 4; lane++) begin
+      quad[lane] = sample_at(face, 4 * block_x + random_range(0, 2), 4 * block_y + random_range(0, 2),
+                             random_range(0, 255), random_range(0, 255), descriptor, level);
+    end
+    return quad;
+  endfunction
+
+  // One read held at its address handshake while a beat with its ID arrives,
+  // ahead of the handshake or in its cycle. The beat must be dropped and
+  // counted, and the result must come from the read's own reply, which the
+  // memory holds back until STATUS has been read.
+  task automatic stray_beat_case(bit with_handshake);
+    bit [3:0][63:0] quad;
+    bit [31:0] status;
+    int reads_before;
+    int checked_before;
+    string label;
+
+    label = with_handshake ? "in the AR handshake cycle" : "ahead of the AR handshake";
+    invalidate(2);
+    axi_latency_min     = 4;
+    axi_latency_max     = 12;
+    axi_rvalid_percent  = 0;
+    axi_arready_percent = 0;
+    quad           = one_block_quad(1);
+    reads_before   = axi_reads;
+    checked_before = results_checked;
+    issue(quad);
+
+    for (int cycle = 0; cycle < 200 && axi_arvalid !== 1'b1; cycle++) begin
+      @(posedge fab_clk);
+    end
+    if (axi_arvalid !== 1'b1) begin
+      report_error("no AXI read address for a stray beat case");
+    end
+    if (with_handshake) begin
+      axi_stray_handshake = 1'b1;
+    end else begin
+      axi_stray_before = 1'b1;
+    end
+    for (int cycle = 0; cycle < 200 && (axi_stray_before || axi_stray_handshake); cycle++) begin
+      @(posedge fab_clk);
+    end
+    if (axi_stray_before || axi_stray_handshake) begin
+      report_error($sformatf("stray beat %s never taken", label));
+      axi_stray_before    = 1'b0;
+      axi_stray_handshake = 1'b0;
+    end
+
+    // Nothing may answer the request before its read's reply
+    wait_tex(40);
+    if (results_checked != checked_before) begin
+      report_error($sformatf("%0d results after a stray beat %s, before the read's reply",
+                             results_checked - checked_before, label));
+    end
+    if (!with_handshake && axi_reads != reads_before) begin
+      report_error($sformatf("%0d AXI reads accepted with arready low", axi_reads - reads_before));
+    end
+    read_status(status);
+    if (status[1] !== 1'b1 || status[15:8] !== 8'd1) begin
+      report_error($sformatf("STATUS %h after a stray beat %s, expected AXI_ERROR and count 1", status, label));
+    end
+
+    // The read's own reply is not counted
+    axi_arready_percent = 100;
+    axi_rvalid_percent  = 100;
+    wait_idle();
+    wait_tex(40);
+    if (axi_reads - reads_before != 1) begin
+      report_error($sformatf("%0d AXI reads for one block after a stray beat %s", axi_reads - reads_before,
+                             label));
+    end
+    read_status(status);
+    if (status[1] !== 1'b1 || status[15:8] !== 8'd1) begin
+      report_error($sformatf("STATUS %h once the reply to a read with a stray beat %s was taken, expected count 1",
+                             status, label));
+    end
+    apb_write(12'h008, 32'h0000_0002);
   endtask
 
   // ==========================================================================

@@ -16,6 +16,13 @@ package tmu_tb_pkg;
   bit axi_unexpected_beat = 1'b0;
   bit axi_reset_checks    = 1'b1;
 
+  // R beats that carry the ID of an AR still waiting for its handshake. The
+  // two flags each ask for one such beat, ahead of the handshake or in its
+  // cycle, and the percent gives a random rate in fab_clk cycles.
+  bit axi_stray_before    = 1'b0;
+  bit axi_stray_handshake = 1'b0;
+  int axi_stray_percent   = 0;
+
   // ==========================================================================
   // AXI counters
   // ==========================================================================
@@ -25,6 +32,7 @@ package tmu_tb_pkg;
   int axi_error_beats      = 0;
   int axi_unexpected_beats = 0;
   int axi_outstanding      = 0;
+  int axi_stray_beats      = 0;
 
   // Every block that an accepted footprint needs; a read of any other block is an error
   bit needed_blocks [bit [35:0]];
