@@ -2014,6 +2014,100 @@ module tmu_tb;
   endtask
 
   // ==========================================================================
+  // Test: faces that share texture memory
+  // ==========================================================================
+
+  // Face bases drawn from a window of 128 blocks, so faces of one descriptor
+  // and of different descriptors coincide or overlap by a block offset
+  task automatic write_shared_descriptors(bit [35:0] window);
+    bit [35:0] used [$];
+    bit [5:0][35:0] base;
+    for (int descriptor = 0; descriptor < 8; descriptor++) begin
+      for (int face = 0; face < 6; face++) begin
+        if (used.size() > 0 && random_percent(40)) begin
+          base[face] = used[random_range(0, used.size() - 1)];
+        end else begin
+          base[face] = window + 36'(random_range(0, 127));
+        end
+        used.push_back(base[face]);
+      end
+      write_descriptor(descriptor, random_range(2, 5), base);
+    end
+  endtask
+
+  task automatic test_shared_faces();
+    bit [5:0][35:0] base;
+    bit [3:0][63:0] quad;
+    bit [3:0][63:0] other;
+    bit [35:0] shared;
+    int reads_before;
+    int size;
+    int x;
+    int y;
+
+    // All six faces on one block address; texel (4,0) of +X, then of -Z
+    shared = 36'h0_0900_0000;
+    base   = {6{shared}};
+    write_descriptor(0, 3, base);
+    reads_before = axi_reads;
+    quad = {4{make_sample(0, 'h480, 'h080, 0)}};
+    issue(quad);
+    wait_idle();
+    if (axi_reads - reads_before != 1) begin
+      report_error($sformatf("%0d AXI reads for block %h, expected 1", axi_reads - reads_before, shared + 36'd1));
+    end
+    quad = {4{make_sample(5, 'h480, 'h080, 0)}};
+    issue(quad);
+    wait_idle();
+
+    // Every ordered pair of faces at sizes 4, 8 and 16: texel centres filled
+    // through one face, then read through the other from the decoded cache
+    for (int level = 2; level <= 4; level++) begin
+      size = 1 << level;
+      base = {6{shared + 36'h100 * 36'(level)}};
+      write_descriptor(1, level, base);
+      for (int first = 0; first < 6; first++) begin
+        for (int second = 0; second < 6; second++) begin
+          if (first == second) begin
+            continue;
+          end
+          invalidate(1);
+          for (int lane = 0; lane < 4; lane++) begin
+            x           = random_range(0, size - 1);
+            y           = random_range(0, size - 1);
+            quad[lane]  = sample_at(first, x, y, 0, 0, 1, level);
+            other[lane] = quad[lane];
+            other[lane][2:0] = 3'(second);
+          end
+          issue(quad);
+          wait_idle();
+          issue(other);
+          wait_idle();
+        end
+      end
+    end
+
+    // Random traffic on faces that share memory in part and in whole, with
+    // the sharing drawn afresh in each round
+    axi_latency_min        = 1;
+    axi_latency_max        = 20;
+    axi_arready_percent    = 80;
+    axi_rvalid_percent     = 80;
+    request_valid_percent  = 90;
+    response_ready_percent = 90;
+    for (int round = 0; round < 3; round++) begin
+      write_shared_descriptors(36'h0_0A00_0000);
+      for (int n = 0; n < 150; n++) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          quad[lane] = random_sample(random_range(0, 7));
+        end
+        issue(quad);
+      end
+      wait_idle();
+    end
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -2030,17 +2124,18 @@ module tmu_tb;
     release_resets();
 
     case (test_name)
-      "workload":   test_workload();
-      "corner":     test_corner();
-      "latency":    test_latency();
-      "misses":     test_misses();
-      "seams":      test_seams();
-      "invalidate": test_invalidate();
-      "drain":      test_drain();
-      "errors":     test_errors();
-      "resets":     test_resets();
-      "stalls":     test_stalls();
-      default:      report_error($sformatf("unknown test %s", test_name));
+      "workload":     test_workload();
+      "corner":       test_corner();
+      "latency":      test_latency();
+      "misses":       test_misses();
+      "seams":        test_seams();
+      "invalidate":   test_invalidate();
+      "drain":        test_drain();
+      "errors":       test_errors();
+      "resets":       test_resets();
+      "stalls":       test_stalls();
+      "shared_faces": test_shared_faces();
+      default:        report_error($sformatf("unknown test %s", test_name));
     endcase
 
     drain();
