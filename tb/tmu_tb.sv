@@ -2115,6 +2115,7 @@ module tmu_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     verbose = $test$plusargs("verbose");
+    void'($value$plusargs("errors_shown=%d", errors_shown));
     seed_random(64'(seed) ^ 64'h7E57);
     memory_seed = random64();
     for (int g = 0; g < 8; g++) begin

@@ -41,11 +41,12 @@ package tmu_tb_pkg;
   // Errors
   // ==========================================================================
 
-  int error_count = 0;
+  int error_count  = 0;
+  int errors_shown = 40;
 
   function automatic void report_error(string message);
     error_count++;
-    if (error_count <= 40) begin
+    if (error_count <= errors_shown) begin
       $display("BENCH ERROR %s", message);
     end
   endfunction
