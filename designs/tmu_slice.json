@@ -74,7 +74,8 @@
       "+test=drain +seed=17",
       "+test=errors +seed=11",
       "+test=resets +seed=13",
-      "+test=stalls +seed=19"
+      "+test=stalls +seed=19",
+      "+test=shared_faces +seed=23"
     ],
     "instance": "dut.u_slice0"
   },
