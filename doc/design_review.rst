@@ -20,7 +20,10 @@ macros' readers, the gates' enables, the descriptor and FIFO writes and scan
 through them by reading (rows R23 to R26); it found no fault in the RTL or
 the flow. Rows R27 to R34 come from release 1.2's run records and flow
 scripts, read for its margins, clock balance, scan stitching and outline,
-and from the runs of release 1.3 that traced each cause. Every finding below
+and from the runs of release 1.3 that traced each cause. Rows R35 to R38
+come from a check of release 1.3 against the interface specification, the
+specification and AMBA AXI4 from its ports, and a reading of its
+constraints, kit set-up and sign-off configurations. Every finding below
 held for the plan as
 reviewed. Each row gives the failing case, its severity, the fix now in the
 specification (or the reason for none), and the test or run that covers it.
@@ -335,6 +338,50 @@ testbench (``+test=NAME``), the Murphi models, or project scripts.
      - Spare groups at both levels (specification section 10.4).
      - Spare table in the integration notes; sign-off equivalence and LVS
        with the spares
+   * - R35
+     - Two faces whose blocks share memory: descriptor 0 with size 8 and
+       all six face bases equal. A sample of +X at texel (4,0) fills block
+       B + 1 into decoded tag bank 1; the same sample through -Z then hits
+       that slot and returns texel (0,2) of the block instead of (0,0),
+       because the fill placed the quads by the face +X and the compare
+       matched the address alone.
+     - high
+     - Each decoded slot keeps the face of its fill, and a lookup hits only
+       through the same face (specification sections 2.2 and 3.2).
+     - ``+test=shared_faces``, which fails on release 1.3's RTL
+   * - R36
+     - An R beat for an ID whose address still waits for axi_arready was
+       taken as the reply: the request was answered from its data, no
+       error was counted, and the ID was freed and issued a second time
+       while its read was outstanding.
+     - medium
+     - A beat is expected only for an ID whose address handshake came at
+       least one edge before it; any other beat is dropped and counted
+       (interface specification, section 9).
+     - ``+test=errors``, with a stray beat before and in the cycle of the
+       address handshake, which fails on release 1.3's RTL
+   * - R37
+     - The offset between the tex_clk and fab_clk pins was neither stated
+       nor timed. With fab_clk early by more than the toggle path's hold
+       slack, the tex side reads the fab side as in reset once a fab_clk
+       cycle and sends every waiting miss again.
+     - medium
+     - The interface specification allows 20 ps either way (section 1),
+       and the functional constraints carry it as inter-clock uncertainty
+       on every path between the two clocks.
+     - Sign-off timing of the top; run record clock_pin_offset
+   * - R38
+     - Layout and sign-off used memory abstracts whose M4 supply rails the
+       kit set-up had moved 16 nm away from the signal pins. The memories'
+       own abstracts put 24 nm between a pin and the rail in its row, which
+       breaks M4.S.2 inside the memory.
+     - medium
+     - The memories' own abstracts are used throughout. The routing lands
+       on each pin without reaching past it, so it adds no line-end marker;
+       the memories' own markers are listed as open (integration notes,
+       section 10).
+     - ``make memory-pins`` (fails on a wire planted 8 nm past a pin); run
+       record memory_pin_abstracts
 
 2 Model checking
 ================

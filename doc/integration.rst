@@ -53,9 +53,11 @@ apb_clk     10000   0, 5000    40                 10
 fab_clk must come from the same source as tex_clk, with each fab_clk rising
 edge at the pins aligned with every second tex_clk rising edge (interface
 specification, section 1). Both clocks are defined from time zero at their
-ports, and paths between them are timed as ordinary synchronous paths. An
-offset between the two clock pins at the boundary is not part of the SDC, so
-it adds in full to every path between the two domains. apb_clk is
+ports, and paths between them are timed as ordinary synchronous paths. The
+offset of up to 20 ps between the two clock pins that the interface
+specification allows is held by layout and sign-off: every path between the
+two clocks carries it as inter-clock uncertainty, for setup and hold in both
+directions, on top of the uncertainties in the table. apb_clk is
 asynchronous to both. Its crossings are bounded by one
 tex_clk period in each direction and are not timed.
 

@@ -29,6 +29,9 @@ fab_clk     1.428 ns    synchronous to tex_clk, rising edges aligned
 apb_clk     10.0 ns     asynchronous to both
 ==========  ==========  ==============================================
 
+At the pins, a fab_clk rising edge may come up to 20 ps before or after the
+tex_clk rising edge that it is aligned with.
+
 Each reset is active low and is asserted asynchronously. It is released inside
 the block through a two-stage synchronizer of its own clock. The minimum
 length of each reset and the effect of a reset of one domain alone are given

@@ -73,7 +73,8 @@ top's compressed bank of the same number, at most one request for each bank
 at a time. Returned blocks are decoded by the decoder lanes, one whole block per
 lane and clock. The quads that the footprint needs are taken from the decoded
 block over a bypass, so the footprint never waits for its own fill. The fill
-writes the tag and the four quads of the block, one quad into each quad bank,
+writes the tag and the four quads of the block, quad k of the block into quad
+bank P(f, k) of the face f that the block was fetched through (section 3.1),
 and is off the latency path. The footprint behind a miss has already read the
 banks, so it is replayed after the fills are written and never uses a slot
 that a fill replaced.
@@ -200,7 +201,12 @@ compressed (top)   8       r0..r3 = a1..a4, r4 = XOR of a(5+4j), r5 = XOR of a(6
 =================  ======  ==========================================================
 
 The decoded tag stores a[35:6] and the compressed tag a[35:8]. The low address
-bits follow from the row and the tag, so two descriptors never alias. With
+bits follow from the row and the tag, so two descriptors never alias. A
+decoded slot also keeps the face of its fill, because the fill placed the
+block's quads in the quad banks by that face, and a lookup hits only through
+the same face. A block that two faces share (equal or overlapping face bases)
+is therefore held in a decoded cache for one face at a time, and a lookup
+through the other face misses and fills the slot again. With
 16 KiB-aligned face bases, a whole 64x64 face is resident in a decoded cache
 and a whole 128x128 face in the compressed cache. A larger face whose base is
 aligned to the face itself keeps any 64x64 (or 128x128) texel window aligned
@@ -673,6 +679,25 @@ renamed                         netlists that synthesis and the equivalence
 ``tmu_sram_pair_256x64``        checker read
 ==============================  ===============================================
 
+Release 1.4 changes the RTL to mend two faults, each with a failing run of
+the testbench (design review, rows R35 and R36). Neither changes a latency.
+The first changes results only where two faces share memory, the second
+only where a read beat comes ahead of its address handshake.
+
+==============================  ===============================================
+Change                          Reason
+==============================  ===============================================
+Each decoded slot keeps the     A block reached through two faces that share
+face of its fill in flops       memory hit a slot filled through the other
+(three a slot, 768 in each      face and took its quads from the wrong quad
+slice), and a lookup hits only  banks (section 3.2)
+through that face
+A read beat is expected only    A beat ahead of its address handshake was
+once its address handshake      taken as the reply, and its ID was issued a
+lies at least one edge behind   second time while outstanding (interface
+it                              specification, section 9)
+==============================  ===============================================
+
 The die is a rectangle of about 2:1, read as 1.8:1 to 2.2:1, which the
 floorplan check holds. The outline first fixed at the freeze was 1.64:1,
 because the slice was as tall as a memory column with the tag macros at its
@@ -735,11 +760,15 @@ reads its die, core and pins from a table generated from release 1.2's
 abstract (``flow/tmu_slice/abstract.tbl``, ``flow/tmu_top/abstract.tbl``,
 written by ``scripts/abstract_table.py``), and ``make check-abstract``
 compares each built abstract with it and fails on any change of outline,
-pin, layer, shape or place. The slice's starting utilization on the held
-outline is 66.00% (7,327.0 um2 of cells and 5,969.0 um2 of macros over
-20,146.7 um2 of core). With the outline from the synthesized area alone, the
-pin placer moved 680 of the slice's 948 pins, so every signal pin is placed
-from the table.
+pin, layer, shape or place. With the outline from the synthesized area
+alone, the pin placer moved 680 of the slice's 948 pins, so every signal pin
+is placed from the table. The slice's starting utilization on the held
+outline was 66.00% in release 1.3 (7,327.0 um2 of cells). Release 1.4's
+face flops take it to 68.39% (7,810.2 um2 of cells and 5,969.0 um2 of macros
+over 20,146.7 um2 of core), outside the 66% +- 1 that the floorplan check
+holds, which lists it as open. At 66% the slice core would be 120.258 um
+wide, 4.2 um more; the outline is held instead, because the integrator
+places the block from its abstract.
 
 10.4 Spare cells
 ----------------
@@ -826,7 +855,8 @@ invalidate        both invalidates and descriptor reloads under traffic, with me
 drain             an INV_ALL landing in each cycle of a fill from the compressed
                   cache after the memory was rewritten, and the same quad requested
                   again once INV_BUSY reads 0, which must see the new memory
-errors            AXI error responses, unexpected read IDs, APB errors, descriptors
+errors            AXI error responses, unexpected read IDs, read beats ahead of or in
+                  the cycle of their address handshake, APB errors, descriptors
                   that differ only in the top address bits
 resets            each reset alone in mid-traffic, an access in the first cycle after
                   each reset, resets at their minimum length alone and together
@@ -835,6 +865,9 @@ stalls            rsp_ready held low until the result and tag FIFOs are full, wi
                   released from such a backlog, each in its cycle of section 5.1;
                   a tex_clk reset with every result FIFO holding results; SIZE
                   writes alone, seen on every lane; prints backlog_requests
+shared_faces      faces that share texture memory, equal or overlapping by a block
+                  offset, within and across descriptors, at face sizes 4 to 32,
+                  each block read through one face and then through another
 ================  ====================================================================
 
 Corner footprints never collide in a bank (section 3.1), so they run at the
