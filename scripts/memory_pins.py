@@ -125,7 +125,8 @@ def main():
     layout = db.Layout()
     layout.read(arguments.gds)
     top = layout.top_cell()
-    folder = pathlib.Path(arguments.folder)
+    # The deck reads its report path from the input file's folder
+    folder = pathlib.Path(arguments.folder).resolve()
     folder.mkdir(parents=True, exist_ok=True)
 
     memories = list(memory_instances(top))
