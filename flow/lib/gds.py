@@ -27,10 +27,11 @@ BLOCKS = {
 CELL_LIBRARIES = ["R", "L", "SL", "SRAM"]
 
 # The DEF's 1 nm unit is a multiple of the kit's 0.25 nm grid, and its
-# blockages are left out on purpose.
+# placement and routing blockages are left out on purpose.
 EXPECTED_WARNINGS = [
     r"DEF UNITS does not match reader DBU",
     r"No mapping for purpose 'BLOCKAGE' - layer is ignored",
+    r"No mapping for layer 'M\d', purpose 'BLK' - layer is ignored",
 ]
 
 
