@@ -280,8 +280,21 @@ module tmu_axi_master (
   a_id_free : assert property (@(posedge clk) disable iff (!rst_n)
     ar_load |-> !outstanding[free_id]);
 
-  a_accepted_held : assert property (@(posedge clk) disable iff (!rst_n)
+  // The tracker's state is checked only from the first reset on, because
+  // the gate-level runs start from a random state.
+`ifndef SYNTHESIS
+  logic checks_on;
+
+  initial checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b0)
+      checks_on <= 1'b1;
+  end
+
+  a_accepted_held : assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     (accepted & ~outstanding) == '0);
+`endif
 
   a_ar_stable : assert property (@(posedge clk) disable iff (!rst_n)
     arvalid_q && !axi_arready |=> arvalid_q && $stable(arid_q) && $stable(arblock_q));
