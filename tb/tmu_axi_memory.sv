@@ -221,6 +221,11 @@ module tmu_axi_memory (
         ready_ids.push_back(i);
       end
     end
+    for (int i = ready_ids.size() - 1; i >= 0; i--) begin
+      if (axi_held_ids[ready_ids[i]]) begin
+        ready_ids.delete(i);
+      end
+    end
 
     // A beat for an ID with nothing outstanding
     if (axi_unexpected_beat && ready_ids.size() == 0) begin
@@ -262,6 +267,9 @@ module tmu_axi_memory (
 
   always @(negedge clk) begin
     arready = random_percent(rst_n ? axi_arready_percent : 50);
+    if (rst_n && axi_read_limit >= 0 && axi_reads >= axi_read_limit) begin
+      arready = 1'b0;
+    end
     if (!rst_n || beat_taken) begin
       rvalid     = 1'b0;
       beat_taken = 1'b0;

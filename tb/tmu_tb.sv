@@ -1450,6 +1450,7 @@ module tmu_tb;
     int error_beats_before;
     int stray_beats_before;
     int unexpected_before;
+    int ids_covered;
     int expected_count;
     int reads_before;
     bit [5:0][35:0] base;
@@ -1610,6 +1611,15 @@ module tmu_tb;
       stray_beat_case(round % 2 == 1);
     end
 
+    // The same on every read ID, twice, so that each ID has answered a read before
+    for (int pass = 0; pass < 2; pass++) begin
+      stray_id_sweep(ids_covered);
+    end
+    $display("- stray beats on read IDs 0 to %0d", ids_covered - 1);
+    if (ids_covered < 8) begin
+      report_error($sformatf("stray beats reached only %0d read IDs", ids_covered));
+    end
+
     // Random traffic with stray beats
     error_beats_before  = axi_error_beats;
     stray_beats_before  = axi_stray_beats;
@@ -1733,6 +1743,89 @@ module tmu_tb;
     if (status[1] !== 1'b1 || status[15:8] !== 8'd1) begin
       report_error($sformatf("STATUS %h once the reply to a read with a stray beat %s was taken, expected count 1",
                              status, label));
+    end
+    apb_write(12'h008, 32'h0000_0002);
+  endtask
+
+  // Waits up to the given fab_clk cycles for the count of AXI reads to reach a value
+  task automatic wait_reads(int count, int cycles);
+    for (int cycle = 0; cycle < cycles && axi_reads < count; cycle++) begin
+      @(posedge fab_clk);
+    end
+  endtask
+
+  // One quad needs four blocks in each lane, on faces 0 to 3. Every reply is
+  // held, so its reads take IDs 0 upwards, and they pass the address channel
+  // one at a time. Each read meets a beat with its ID ahead of its handshake
+  // or in its cycle, which must be dropped and counted.
+  task automatic stray_id_sweep(output int ids_covered);
+    bit [3:0][63:0] quad;
+    bit [31:0] status;
+    int reads_before;
+    string label;
+
+    for (int lane = 0; lane < 4; lane++) begin
+      quad[lane] = sample_at(lane, 3, 3, random_range(0, 255), random_range(0, 255), 1, level_of(1));
+    end
+    invalidate(2);
+    apb_write(12'h008, 32'h0000_0002);
+    axi_latency_min     = 1;
+    axi_latency_max     = 4;
+    axi_rvalid_percent  = 100;
+    axi_arready_percent = 100;
+    axi_held_ids        = 16'hFFFF;
+    reads_before        = axi_reads;
+    axi_read_limit      = reads_before;
+    ids_covered         = 0;
+    issue(quad);
+
+    for (int id = 0; id < 16; id++) begin
+      for (int cycle = 0; cycle < 200 && axi_arvalid !== 1'b1; cycle++) begin
+        @(posedge fab_clk);
+      end
+      if (axi_arvalid !== 1'b1) begin
+        break;
+      end
+      if (axi_arid !== 4'(id)) begin
+        report_error($sformatf("read %0d of a quad with every reply held went out on ID %0d", id, axi_arid));
+      end
+
+      label = $sformatf("%s on read ID %0d", id % 2 == 1 ? "in the AR handshake cycle" : "ahead of the AR handshake",
+                        axi_arid);
+      if (id % 2 == 1) begin
+        axi_stray_handshake = 1'b1;
+      end else begin
+        axi_stray_before = 1'b1;
+      end
+      for (int cycle = 0; cycle < 200 && (axi_stray_before || axi_stray_handshake); cycle++) begin
+        @(posedge fab_clk);
+      end
+      if (axi_stray_before || axi_stray_handshake) begin
+        report_error($sformatf("stray beat %s never taken", label));
+        axi_stray_before    = 1'b0;
+        axi_stray_handshake = 1'b0;
+      end
+      wait_tex(40);
+      read_status(status);
+      if (status[1] !== 1'b1 || status[15:8] !== 8'd1) begin
+        report_error($sformatf("STATUS %h after a stray beat %s, expected AXI_ERROR and count 1", status, label));
+      end
+      apb_write(12'h008, 32'h0000_0002);
+
+      axi_read_limit = reads_before + id + 1;
+      wait_reads(axi_read_limit, 200);
+      ids_covered++;
+    end
+
+    // Every reply taken, none counted
+    axi_read_limit = -1;
+    axi_held_ids   = '0;
+    wait_idle();
+    wait_tex(40);
+    read_status(status);
+    if (status[1] !== 1'b0 || status[15:8] !== 8'd0) begin
+      report_error($sformatf("STATUS %h once the replies after %0d stray beats were taken, expected 0",
+                             status, ids_covered));
     end
     apb_write(12'h008, 32'h0000_0002);
   endtask

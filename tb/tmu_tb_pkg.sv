@@ -23,6 +23,11 @@ package tmu_tb_pkg;
   bit axi_stray_handshake = 1'b0;
   int axi_stray_percent   = 0;
 
+  // Replies of these read IDs are held back, and once the count of reads
+  // reaches the limit the next one waits at its handshake (none if negative)
+  bit [15:0] axi_held_ids   = '0;
+  int        axi_read_limit = -1;
+
   // ==========================================================================
   // AXI counters
   // ==========================================================================
