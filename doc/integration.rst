@@ -151,7 +151,7 @@ the release 1.3 run, layouts of commit 5ac20aa). These figures rest on the
 typical-only SRAM views and are estimates. Each level's figure holds the
 specification's fixed 30.0 mW for its twelve macros, while the kit's macro
 views add a charge at each clock edge, which the gated macro clocks keep to
-the access cycles (release notes, section 2.2).
+the access cycles (release notes, section 3.2).
 
 The 3% static drop limit of each rail is shared between the levels, 1.0% for
 the slice and 2.0% for the top (specification, section 10.1). The budget
@@ -195,7 +195,20 @@ map. The macros have a typical Liberty view only, which the flow and the
 hand-off views use at every corner with a 10% derate, so every timing figure
 that passes through a macro is an estimate. The kit gives the macros a LEF
 and no layout, so the GDS holds their LEF abstracts in their place, and the
-chip must stream the macros' own layouts over them.
+chip must stream the macros' own layouts over them. Layout, GDS and sign-off
+use the memory release's abstracts as they are.
+
+In fakeram_256x64 (35 pins) and fakeram7_256x32 (19 pins) every signal pin
+in a supply rail's row ends 24 nm from that rail, against the 40 nm of the
+deck's M4.S.2. The markers lie between two shapes of the memory, so a
+memory layout drawn as its abstract states carries them whatever the
+routing does: 560 M4.S.2 and 968 M4.S.3 markers in the slice and 2,952 and
+5,108 in the top with its slices (``make memory-pins``). The routing lands
+on each pin without reaching past it and adds no M4 line-end marker at any
+memory's pin edge. At the top, M4 is kept off the tracks beside each
+memory's pin corners, where a wire under the corner would join the rail and
+the pin's wire in the deck's tip-to-tip check. The markers are listed as
+open in ``signoff/pending``.
 
 Each memory wrapper clocks its macros through a clock gate enabled by the
 chip enable, so a macro sees a clock edge only in a read or write cycle and
@@ -267,6 +280,6 @@ version can use some of these margins.
 
 Ten of the top's 124 gated clock branches stand 15.4 to 24.2 ps before the
 register mean after routing, all in the south band (release notes, section
-1.3). None of their registers is a port register over its limit.
+2.3). None of their registers is a port register over its limit.
 
 .. include:: generated/open_items.rst

@@ -856,8 +856,9 @@ drain             an INV_ALL landing in each cycle of a fill from the compressed
                   cache after the memory was rewritten, and the same quad requested
                   again once INV_BUSY reads 0, which must see the new memory
 errors            AXI error responses, unexpected read IDs, read beats ahead of or in
-                  the cycle of their address handshake, APB errors, descriptors
-                  that differ only in the top address bits
+                  the cycle of their address handshake on each of the 16 read IDs,
+                  first and reused, APB errors, descriptors that differ only in the
+                  top address bits
 resets            each reset alone in mid-traffic, an access in the first cycle after
                   each reset, resets at their minimum length alone and together
 stalls            rsp_ready held low until the result and tag FIFOs are full, with

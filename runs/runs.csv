@@ -118,3 +118,8 @@ integrate_3_eco_repair_after_hold_top,tmu_top,8_eco (stopped),not reached,not re
 integrate_3_eco_repair_round_top,tmu_top,8_eco (stopped),not reached,not reached,not reached,0.0954,not reached,not reached,not reached,integration_1_3.rst
 release_1_3_slice,tmu_slice,final (sign-off PASS),24.3,0.0,9.4,0.0990,0,9137.9,74.98,release_1_3.rst
 release_1_3_top,tmu_top,final (sign-off PASS),20.1,0.0,11.6,0.0954,0,13383.0,76.97,release_1_3.rst
+integrate_1_4_a_slice,tmu_slice,final,11.9,0.0,10.5,not kept,0,not kept,not kept,release_1_4.rst
+integrate_1_4_a_top,tmu_top,final,20.8,0.0,10.3,0.0972,0,not kept,not kept,memory_pin_abstracts.rst
+integrate_1_4_b_slice,tmu_slice,final,24.8,0.0,10.8,0.0987,0,9745.5,78.00,release_1_4.rst
+integrate_1_4_b_top,tmu_top,final,21.6,0.0,9.6,0.0972,12,not kept,not kept,memory_pin_abstracts.rst
+integrate_1_4_c_top,tmu_top,final,17.1,0.0,10.4,0.0972,0,13366.6,76.96,memory_pin_abstracts.rst
