@@ -197,21 +197,11 @@ check-abstract-case:
 # the routing around them. The routing must add no marker at a line end on M4;
 # with --abstract the memories' own markers fail too. The test case plants a
 # wire 8 nm past a pin and must fail.
-MEMORY_PINS := python3 scripts/memory_pins.py
-
 memory-pins: build/tmu_slice/final.gds build/tmu_top/final.gds
-	@status=0; \
-	  for level in $(LEVELS); do \
-	    $(MEMORY_PINS) $$level build/$$level/final.gds $(KIT_DIR)/drc/asap7.lydrc build/memory_pins/$$level $(MEMORY_PINS_FLAGS) || status=1; \
-	  done; \
-	  exit $$status
+	@sh scripts/memory_pins.sh $(KIT_DIR) build/memory_pins $(MEMORY_PINS_FLAGS)
 
 memory-pins-case: build/tmu_slice/final.gds
-	@if $(MEMORY_PINS) tmu_slice build/tmu_slice/final.gds $(KIT_DIR)/drc/asap7.lydrc build/memory_pins/case --plant; then \
-	  echo "memory-pins-case: a wire past a pin passed"; false; \
-	else \
-	  echo "memory-pins-case: the wire past the pin fails, as it must"; \
-	fi
+	@sh scripts/memory_pins.sh $(KIT_DIR) build/memory_pins/case --case
 
 # The integration notes' table of spare groups from the routed DEFs
 spare-table: build/tmu_slice/final.def build/tmu_top/final.def
@@ -300,14 +290,15 @@ ci-abstract: $(SLICE_VIEWS) $(TOP_VIEWS)
 ci-abstract_case:
 	@$(CI_STEP) abstract_case $(MAKE) --no-print-directory check-abstract-case
 
+# The two steps run side by side, each in a folder of its own
 ci-memory_pins: build/tmu_slice/final.gds build/tmu_top/final.gds
-	@$(CI_STEP) memory_pins $(MAKE) --no-print-directory memory-pins
+	@$(CI_STEP) memory_pins sh scripts/memory_pins.sh $(KIT_DIR) build/ci/memory_pins
 
 ci-memory_pins_abstract: build/tmu_slice/final.gds build/tmu_top/final.gds
-	@$(CI_STEP) memory_pins_abstract $(MAKE) --no-print-directory memory-pins MEMORY_PINS_FLAGS=--abstract
+	@$(CI_STEP) memory_pins_abstract sh scripts/memory_pins.sh $(KIT_DIR) build/ci/memory_pins_abstract --abstract
 
 ci-memory_pins_case: build/tmu_slice/final.gds
-	@$(CI_STEP) memory_pins_case $(MAKE) --no-print-directory memory-pins-case
+	@$(CI_STEP) memory_pins_case sh scripts/memory_pins.sh $(KIT_DIR) build/ci/memory_pins_case --case
 
 ci-bank_map:
 	@$(CI_STEP) bank_map python3 scripts/bank_map.py
