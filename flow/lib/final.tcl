@@ -9,6 +9,21 @@ set ::clock_tree_built 1
 load_stage 8_eco {slow fast}
 set_propagated_clock [all_clocks]
 
+# The memory pin keepouts only guide the router. Left in, they read as metal
+# in sign-off's routing check, which found 49 wires closer to them than a
+# shape of their size allows.
+if {[info exists ::env(MEMORY_PIN_KEEPOUT)]} {
+  set removed 0
+  foreach obstruction [[block] getObstructions] {
+    if {[[$obstruction getBBox] getTechLayer] ne "NULL" && [[[$obstruction getBBox] getTechLayer] getName] eq "M4"
+        && [$obstruction hasEffectiveWidth]} {
+      odb::dbObstruction_destroy $obstruction
+      incr removed
+    }
+  }
+  puts "final: $removed memory pin keepouts removed"
+}
+
 extract_for_timing final
 
 # Port budgets count from the register nearest the mean clock arrival, picked
