@@ -330,7 +330,10 @@ AXI response SLVERR or DECERR                     every texel of that block read
                                                   is not cached; AXI_ERROR is set and
                                                   ERROR_COUNT counts up
 AXI response with an ID that is not outstanding   the beat is accepted and dropped; AXI_ERROR is
-                                                  set and ERROR_COUNT counts up
+                                                  set and ERROR_COUNT counts up. A read is
+                                                  outstanding from the cycle after its address
+                                                  handshake, so a beat in or before that cycle
+                                                  is such a response
 APB access to an unmapped offset                  apb_pslverr = 1, no effect
 APB write with a partial strobe                   apb_pslverr = 1, no effect
 ================================================  ==============================================
