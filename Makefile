@@ -223,8 +223,11 @@ CI_STEPS := $(foreach level,$(LEVELS),signoff_$(level) early_$(level) layout_$(l
             xcheck tag_credit bump_sources abstract abstract_case memory_pins memory_pins_abstract memory_pins_case
 
 # Constraints and exceptions are judged on the placed layout, macros,
-# supplies and routes on the routed one, which needs no GDS
-LAYOUT_CHECKS := macros,grid,routing
+# supplies and routes on the routed one, which needs no GDS. The top's
+# routing check takes over seven minutes at the end of CI's longest path,
+# which brought CI to 1,780 s of its 1,800, so it runs in make signoff only.
+LAYOUT_CHECKS_tmu_slice := macros,grid,routing
+LAYOUT_CHECKS_tmu_top   := macros,grid
 
 test: tools-check
 	@rm -rf build/ci
@@ -241,7 +244,7 @@ ci-early_%: build/%/5_eco.odb
 	@$(CI_STEP) early_$* signoff run signoff/$*.toml --early build/$*/5_eco.def
 
 ci-layout_%: build/%/final.odb
-	@$(CI_STEP) layout_$* signoff run signoff/$*.toml --only $(LAYOUT_CHECKS) --out build/ci/layout_$*
+	@$(CI_STEP) layout_$* signoff run signoff/$*.toml --only $(LAYOUT_CHECKS_$*) --out build/ci/layout_$*
 
 ci-equiv_%: build/%/synth.v build/%/final.odb
 	@$(CI_STEP) equiv_$* $(call equiv_run,$*)
