@@ -145,9 +145,9 @@ specification, section 5.2).
 
 The block has one supply net, VDD, with VSS as its return, so both rails
 carry the same current. At the hit workload of the testbench the whole block
-draws 253.67 mW at the typical corner, counting each slice at the
-50.87 mW of the slice's own run (sign-off runs of tmu_top and tmu_slice in
-the release 1.3 run, layouts of commit 5ac20aa). These figures rest on the
+draws 261.58 mW at the typical corner, counting each slice at the
+52.85 mW of the slice's own run (sign-off runs of tmu_top and tmu_slice in
+the release 1.4 run, layouts of commit d34495f). These figures rest on the
 typical-only SRAM views and are estimates. Each level's figure holds the
 specification's fixed 30.0 mW for its twelve macros, while the kit's macro
 views add a charge at each clock edge, which the gated macro clocks keep to
@@ -161,9 +161,9 @@ ahead of those pins is outside it. The measured drops are listed below.
 =======  =====  ==========================  ==============================================
 Level    Share  Worst rail                  Run
 =======  =====  ==========================  ==============================================
-slice    1.0%   0.50% (VDD; VSS 0.49%)      Sign-off run of tmu_slice, release 1.3 run
-top      2.0%   0.96% (VDD; VSS 0.92%)      Sign-off run of tmu_top, release 1.3 run
-both     3.0%   1.46% (VDD; VSS 1.41%)      Targets across levels, release 1.3 run
+slice    1.0%   0.50% (VSS; VDD 0.50%)      Sign-off run of tmu_slice, release 1.4 run
+top      2.0%   0.99% (VDD; VSS 0.96%)      Sign-off run of tmu_top, release 1.4 run
+both     3.0%   1.49% (VDD; VSS 1.46%)      Targets across levels, release 1.4 run
 =======  =====  ==========================  ==============================================
 
 The top's drop is computed with each rail fed from bumps at a 50 um pitch in
@@ -263,23 +263,26 @@ generated from the routed levels and are not edited by hand.
 10 Open items
 =============
 
-Both levels are signed off in the release 1.3 run, on the layouts of commit
-5ac20aa (run record ``runs/release_1_3.rst``), and ``signoff/pending``
-lists no open item. The margins at sign-off are listed below.
+The slice is signed off in the release 1.4 run, on the layouts of commit
+d34495f (run record ``runs/release_1_4.rst``). The top is not: its drc
+check finds the memories' own M4.S.2 markers (section 7), and one port
+register stands 36.7 ps before the register mean against 35.7 ps. Both, and
+two misses of the project's own checks, are rows of ``signoff/pending``,
+listed at the end of this section. The margins at sign-off are listed below.
 
 =========  ============  ============  ====================
 Level      Setup, SS     Hold, FF      Port register skew
 =========  ============  ============  ====================
-tmu_slice  +29.1 ps      +8.7 ps       15.0 ps (of 35.7)
-tmu_top    +34.5 ps      +11.0 ps      23.7 ps (of 35.7)
+tmu_slice  +28.0 ps      +8.8 ps       17.7 ps (of 35.7)
+tmu_top    +29.3 ps      +10.2 ps      36.7 ps (of 35.7)
 =========  ============  ============  ====================
 
-Flat timing across both levels gives +20.4 ps of setup at SS and +11.6 ps of
+Flat timing across both levels gives +23.6 ps of setup at SS and +10.4 ps of
 hold at FF. The chip's own boundary parasitics, a metal fix or a later tool
 version can use some of these margins.
 
-Ten of the top's 124 gated clock branches stand 15.4 to 24.2 ps before the
-register mean after routing, all in the south band (release notes, section
-2.3). None of their registers is a port register over its limit.
+After routing, 26 of the top's 124 gated clock branches lie outside 15 ps of
+the register mean, from -14.9 to +87.4 ps, the late ones all in the south
+band, and 3 of the slice's 36 (release notes, section 1.3).
 
 .. include:: generated/open_items.rst

@@ -7,7 +7,150 @@
 Baluster-TMU release notes
 =============================
 
-1 Release 1.3
+1 Release 1.4
+=============
+
+Baluster-TMU is the cube-map seam fetcher of a mobile GPU's texture unit. It
+takes four bilinear cube-map samples per clock, moves footprint texels across
+cube edges, decodes ETC2 RGBA8 blocks with EAC alpha, filters, and returns
+four RGBA8 texels per clock in request order. It is one hardened block,
+``tmu_top``, holding four hardened slices (``tmu_slice``) and 60 single-port
+SRAM macros, on ASAP7 at 1.40 GHz (tex_clk, 714 ps).
+
+Release 1.4 is the layouts of commit d34495f, from a clean-checkout ``make
+signoff`` run of commit c3c3023 and a second sign-off run of the top after
+the memory pin keepouts were taken out of its final database (signoff 1.6d,
+run record release_1_4). Its verdicts:
+
+* tmu_slice: SIGNOFF PASS (28 checks). Signed off. Setup +28.0 ps, hold
+  +8.8 ps, power 52.85 mW.
+* tmu_top: SIGNOFF FAIL (27 checks passed). Not signed off. The drc check
+  finds 160 M4.S.2 markers of the memories' own abstracts in the windows
+  that it drew, and the clocks check one port register 36.7 ps before the
+  register mean (limit 35.7 ps); both are listed in ``signoff/pending``.
+  Setup +29.3 ps, hold +10.2 ps, power 261.58 mW, each slice counted at its
+  own figure.
+* The project's own checks pass but for two listed misses: the slice's
+  starting utilization (68.39% on the held outline) and the memories' own
+  pin markers (run record release_1_4).
+* ``signoff run --release`` in the same working copy: tmu_slice SIGNOFF
+  PASS (29 checks, the record compared), tmu_top SIGNOFF FAIL (28 checks
+  passed; drc and clocks failed, as above).
+* The views of both levels: ``make handoff`` wrote the 20 views of section
+  5.1 from the same databases and read each back without an error, and both
+  abstracts match release 1.2's (``make check-abstract``, 0 differences).
+
+1.1 Changes from release 1.3
+----------------------------
+
+Release 1.4 mends two faults of the RTL and two of the constraints and kit
+set-up, in one new layout of both levels. Latency (23 cycles for interior,
+edge and corner hits), throughput (4.000 samples per clock) and the abstract
+are those of release 1.3. The changes are listed below, each described in
+the specification or the interface specification:
+
+* each decoded slot keeps the face of its fill, and a lookup hits only
+  through the same face, so a block that two faces share is read with each
+  face's own texels (specification, sections 3.2 and 10.3);
+* an AXI read beat is expected only once its address handshake lies at least
+  one edge behind it; a beat that comes earlier, or in the handshake's cycle,
+  is dropped and counted as an unexpected response (interface
+  specification, section 9);
+* the fab_clk pin may rise up to 20 ps before or after its tex_clk edge
+  (interface specification, section 1), and layout and sign-off time every
+  path between the two clocks with that offset;
+* layout, GDS and sign-off use the memory release's own abstracts, and the
+  route stage keeps M4 off the tracks beside each top memory's pin corners
+  (integration notes, section 7);
+* the slice's routed ECO rounds aim at its sign-off setup goal.
+
+The testbench gains the run shared_faces and, in the errors run, read beats
+ahead of and in the cycle of their address handshake. Both fail on release
+1.3's RTL (design review, rows R35 and R36).
+
+1.2 Margins and power
+---------------------
+
+The figures of the release runs are listed below, sign-off at SS in func mode
+for setup and at FF for hold, and the flow's own counts for the rest.
+
+================================  ============  ============  ============  ============
+Figure                            Slice 1.3     Slice 1.4     Top 1.3       Top 1.4
+================================  ============  ============  ============  ============
+Setup, sign-off                   +29.1 ps      +28.0 ps      +34.5 ps      +29.3 ps
+Hold, sign-off                    +8.7 ps       +8.8 ps       +11.0 ps      +10.2 ps
+Port register skew, SS            15.0 ps       17.7 ps       23.7 ps       36.7 ps
+Flat setup, func SS, top with     --            --            +20.4 ps      +23.6 ps
+its slices
+Hold cells, tree stage            2,272         2,696         3,665         3,305
+Hold cells, routed and ECO        3,643         4,348         6,225         4,908
+Gated branches over 15 ps, tree   0 of 36       3 of 36       4 of 124      5 of 124
+Gated branches over 15 ps,        1 of 36       3 of 36       10 of 124     26 of 124
+routed
+``power_mw``                      50.87 mW      52.85 mW      253.67 mW     261.58 mW
+================================  ============  ============  ============  ============
+
+The power by class is listed below, in mW of each level's own instances
+(``scripts/power_breakdown.py``); ``power_mw`` adds the specification's
+fixed 30.0 mW for each level's twelve macros, and at the top each slice at
+its own figure.
+
+================  ==========  ==========  ==========  ==========
+Class             Slice 1.3   Slice 1.4   Top 1.3     Top 1.4
+================  ==========  ==========  ==========  ==========
+macro clock pins  10.32       10.32       0.89        0.89
+macro data pins   0.37        0.39        0.02        0.02
+registers         3.51        4.83        7.93        7.92
+clock tree        1.67        2.20        4.81        5.13
+clock gates       0.10        0.09        0.23        0.22
+logic             3.25        3.35        4.49        4.21
+leakage           1.66        1.67        1.81        1.79
+own instances     20.87       22.85       20.18       20.18
+``power_mw``      50.87       52.85       253.67      261.58
+================  ==========  ==========  ==========  ==========
+
+The slice's power rose by 3.9%, more than the 2% that the release aimed to
+hold. The decoded slots' 768 face flip-flops load through a multiplexer on
+every clock, as the address bits beside them do, and draw 1.29 mW, and the
+clock tree that reaches them 0.53 mW more. The top's own instances draw what
+they drew in release 1.3, and its ``power_mw`` rises with the four slices.
+
+1.3 Known limitations
+---------------------
+
+The limitations of release 1.3 (section 2.3) hold, except the one on the
+gated branches, which now reads as below, and three more.
+
+* The slice's starting utilization on the held outline is 68.39%, against
+  the 66% that the outline was derived for, because each decoded slot's
+  face takes three flip-flops (768 in each slice, 483.2 um2 of cells). The
+  outline and pins are held at release 1.2's, because the integrator places
+  the block from its abstract; at 66% the slice core would be 4.2 um wider.
+  The floorplan check lists it as open.
+* The memories' own abstracts put 35 signal pins of fakeram_256x64 and 19
+  of fakeram7_256x32 24 nm from an M4 supply rail, which breaks the deck's
+  M4.S.2 and M4.S.3 inside the memory: 560 and 968 markers in the slice,
+  2,952 and 5,108 in the top with its slices. The routing adds none. The
+  top's sign-off drc check finds 160 of them in the windows that it draws,
+  and the slice's windows met none. A memory layout drawn as its abstract
+  states carries them (integration notes, section 7).
+* The gated clock branches stand further from the register mean than in
+  release 1.3, now late in the south band: after routing 26 of the top's
+  124 branches lie outside 15 ps, from -14.9 to +87.4 ps, the compressed
+  banks' request heads up to +48.9 ps and bank 2's data macro gate
+  +87.4 ps (+62.1 ps already at the tree stage), and 3 of the slice's 36,
+  from -17.8 to +31.9 ps (the tag macro gates of banks 2 and 3 late, quad
+  bank 1's early). Each of these gates clocks one or two macros or a head's
+  registers, not a port register. Sign-off setup and hold pass with these
+  arrivals. One port register of the top, a chain end in compressed bank 1,
+  stands 36.7 ps before the register mean, over the limit of 35.7 ps; the
+  routed ECO stage's port register pass, which would have moved it, was
+  taken back because it cost 34 ps of setup. The cause of the drift was not
+  traced in this release.
+* The top's sign-off fails the two checks listed in ``signoff/pending``
+  (section 1).
+
+2 Release 1.3
 =============
 
 Baluster-TMU is the cube-map seam fetcher of a mobile GPU's texture unit. It
@@ -29,7 +172,7 @@ signoff`` run (signoff 1.6d, run record release_1_3). Its verdicts:
 * ``signoff run --release`` in the same working copy: tmu_slice SIGNOFF
   PASS (29 checks, the record compared), tmu_top SIGNOFF PASS (30 checks,
   the record compared).
-* The views of both levels: ``make handoff`` wrote the 20 views of section 4.1 from the same
+* The views of both levels: ``make handoff`` wrote the 20 views of section 5.1 from the same
   databases and read each back without an error, and both abstracts match
   release 1.2's (``make check-abstract``, 0 differences).
 
@@ -37,7 +180,7 @@ Commit 5ac20aa is the release commit of 1.3. The commits after it change
 documents and records only. The testbench and its cases are those of
 release 1.1 and match the lock. The RTL is that of release 1.2.
 
-1.1 Changes from release 1.2
+2.1 Changes from release 1.2
 ----------------------------
 
 Release 1.3 is a layout release. Function, latency (23 cycles for interior,
@@ -60,7 +203,7 @@ described in the specification:
 * the sign-off configurations hold setup at +25 ps (slice) and +20 ps (top)
   and hold at +5 ps as goals.
 
-1.2 Margins and power
+2.2 Margins and power
 ---------------------
 
 The figures of the release runs are listed below, sign-off at SS in func mode
@@ -102,10 +245,10 @@ own instances     21.07       20.87       21.53       20.18
 ``power_mw``      51.07       50.87       255.83      253.67
 ================  ==========  ==========  ==========  ==========
 
-1.3 Known limitations
+2.3 Known limitations
 ---------------------
 
-The limitations of release 1.2 (section 2.3) hold, except the one on the
+The limitations of release 1.2 (section 3.3) hold, except the one on the
 gated branches, which now reads as below.
 
 * The flow balances every clock gate's branch when the trees are built, and
@@ -119,7 +262,7 @@ gated branches, which now reads as below.
   these registers is a port register over its limit: the port register skew
   is 23.7 ps at sign-off.
 
-2 Release 1.2
+3 Release 1.2
 =============
 
 Baluster-TMU is the cube-map seam fetcher of a mobile GPU's texture unit. It
@@ -142,14 +285,14 @@ signoff`` run (signoff 1.6d, run record release_1_2). Its verdicts:
 * ``signoff run --release`` in the same working copy: tmu_slice SIGNOFF
   PASS (29 checks, the record compared), tmu_top SIGNOFF PASS
   (30 checks, the record compared).
-* ``make handoff`` wrote the 20 views of section 4.1 from the same
+* ``make handoff`` wrote the 20 views of section 5.1 from the same
   databases and read each back without an error.
 
 Commit 4e24741 is the release commit of 1.2. The commits after it change
 documents and records only. The testbench and its cases are those of release 1.1 and
 match the lock.
 
-2.1 Changes from release 1.1
+3.1 Changes from release 1.1
 ----------------------------
 
 Release 1.2 recovers power at the hit workload. Function, latency (23 cycles
@@ -173,7 +316,7 @@ are built, only shortens those gates' buffer chains in the routed ECO stage,
 and at the top balances the port registers on extracted wires before and
 after the ECO rounds (run record power_recovery).
 
-2.2 Power
+3.2 Power
 ---------
 
 The sign-off power check runs at TT on the hit workload. The power by class
@@ -205,7 +348,7 @@ real macro's idle clock power depends on its own views, and with those the
 recovery can be smaller. The clock tree's own share was not reduced
 further (run record power_recovery).
 
-2.3 Known limitations
+3.3 Known limitations
 ---------------------
 
 The limitations below hold for this release.
@@ -259,7 +402,7 @@ The limitations below hold for this release.
     instead of four. The testbench checks handshakes, not the edge on which
     req_ready first rises.
 
-3 Release 1.1
+4 Release 1.1
 =============
 
 Baluster-TMU is the cube-map seam fetcher of a mobile GPU's texture unit. It
@@ -280,13 +423,13 @@ signoff`` run (signoff 1.6d, run record release_1_1). Its verdicts:
 * ``signoff run --release`` in the same working copy: tmu_slice SIGNOFF
   PASS (29 checks, the record compared), tmu_top SIGNOFF PASS
   (30 checks, the record compared).
-* ``make handoff`` wrote the 20 views of section 4.1 from the same
+* ``make handoff`` wrote the 20 views of section 5.1 from the same
   databases and read each back without an error.
 
 Both levels are signed off. The runs are recorded at commit 170f343, the
 release commit of 1.1, and later commits change documents only.
 
-3.1 Changes from release 1.0
+4.1 Changes from release 1.0
 ----------------------------
 
 The RTL is unchanged. Every scan chain now starts and ends on an ungated
@@ -309,7 +452,7 @@ reset shorter than its minimum. The tag credits are proved never to push the
 tag FIFO when full (``tests/tag_credit.sh``, also run in CI). Two of release
 1.0's six surviving mutants are now killed.
 
-3.2 Known limitations
+4.2 Known limitations
 ---------------------
 
 The limitations below hold for this release.
@@ -341,7 +484,7 @@ The limitations below hold for this release.
   only with a bus valid in two cycles in a row, which one block outstanding
   for each bus rules out).
 
-4 Release 1.0
+5 Release 1.0
 =============
 
 Release 1.0 is the layouts of commit 413e66e, from a clean-checkout ``make
@@ -362,7 +505,7 @@ Only SIGNOFF PASS is signed off: the top of this release carries the one
 listed miss above. The runs are recorded at commit fbe5bc6, the release commit
 of 1.0.
 
-4.1 Views handed over
+5.1 Views handed over
 ---------------------
 
 ``make handoff`` writes the views of both levels into ``build/handoff`` and
@@ -375,7 +518,7 @@ and commit. The Baluster-TMU integration notes describe the views, the pins,
 the budgets, resets, power, scan and memories, and the Baluster-TMU bank map
 gives the macro of every logical bank.
 
-4.2 Known limitations
+5.2 Known limitations
 ---------------------
 
 The limitations below hold for this release.

@@ -123,3 +123,5 @@ integrate_1_4_a_top,tmu_top,final,20.8,0.0,10.3,0.0972,0,not kept,not kept,memor
 integrate_1_4_b_slice,tmu_slice,final,24.8,0.0,10.8,0.0987,0,9745.5,78.00,release_1_4.rst
 integrate_1_4_b_top,tmu_top,final,21.6,0.0,9.6,0.0972,12,not kept,not kept,memory_pin_abstracts.rst
 integrate_1_4_c_top,tmu_top,final,17.1,0.0,10.4,0.0972,0,13366.6,76.96,memory_pin_abstracts.rst
+release_1_4_slice,tmu_slice,final (sign-off PASS),24.8,0.0,10.8,0.0987,0,9745.5,78.00,release_1_4.rst
+release_1_4_top,tmu_top,final (sign-off FAIL: drc and clocks listed),17.1,0.0,10.4,0.0972,0,13366.6,76.96,release_1_4.rst
